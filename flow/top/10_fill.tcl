@@ -1,6 +1,19 @@
 source $::env(FLOW_DIR)/back_end.tcl
 load_stage $::env(INPUT_ODB)
+set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
+
+# Antennas left by the detailed route get diodes and a reroute of their
+# nets, before the fill closes the rows.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -droute_end_iter $route_end_iteration -verbose 1
+  puts "10_fill: antenna round $round, [count_masters "^$antenna_diode\$"] diodes"
+}
 
 filler_placement $fill_cells
 global_connect

@@ -17,11 +17,11 @@ foreach line [split [read $memory_list] "\n"] {
   }
 }
 close $memory_list
-read_slang --threads $::env(THREADS) --top pitta_idd --blackboxed-module pitta_engine {*}$::env(RTL_FILES)
+read_slang --keep-hierarchy --threads $::env(THREADS) --top pitta_idd --blackboxed-module pitta_engine {*}$::env(RTL_FILES)
 hierarchy -check -top pitta_idd
 
-# generic synthesis, flat below the top
-synth -top pitta_idd -flatten -run :fine
+# generic synthesis unit by unit
+synth -top pitta_idd -run :fine
 synth -top pitta_idd -run fine:check
 opt -purge
 
@@ -34,6 +34,12 @@ dfflibmap -liberty $liberty {*}$dont_use_args
 opt
 setundef -zero
 abc -D [expr {int($::env(CLOCK_PERIOD_PS))}] -liberty $liberty {*}$dont_use_args
+opt_clean -purge
+
+# Every gate gets a public name before the units are flattened, so that it
+# keeps its unit's prefix and the floorplan can fence the units by name.
+yosys rename -enumerate -pattern cell_% c:*
+flatten
 opt_clean -purge
 
 # constants from tie cells, one per load

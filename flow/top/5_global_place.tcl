@@ -1,5 +1,33 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# bands
+# The dispatcher is held in the south band and the collector and register
+# port in the north band, so that the spine keeps its tracks for the buses
+# that cross it. The regions are inclusive, so repair and clock buffers may
+# still join their loads in a band.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set south_band_top [[[$block findInst u_engine0] getBBox] yMin]
+set north_band_bottom [[[$block findInst u_engine2] getBBox] yMax]
+set band_units [dict create \
+  south_band [list [$core yMin] $south_band_top {^u_dispatcher\.}] \
+  north_band [list $north_band_bottom [$core yMax] {^(u_collector|u_reg_port|u_port_reset_sync)\.}]]
+dict for {name band} $band_units {
+  lassign $band y_min y_max pattern
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $y_min [$core xMax] $y_max
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "$name: $members cells"
+}
+
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 # scan chains: one per clock domain and band, each ordered in rows from the edge that holds its ports
@@ -91,12 +119,21 @@ proc stitch {block chain port} {
   puts "scan_in\[$port\] to scan_out\[$port\]: [llength $chain] flops"
 }
 
-# chain 16 takes the southernmost fifth of the clk flops, 17 to 20 the rest in four slices from west to east,
-# and 21 the reg_clk flops
-set clk_flops [lsort -integer -index 2 $clk_flops]
-set share [expr {int(ceil([llength $clk_flops] / 5.0))}]
-stitch $block [serpentine [lrange $clk_flops 0 [expr {$share - 1}]] $row_height 0] 16
-set north_flops [lsort -integer -index 1 [lrange $clk_flops $share end]]
+# chain 16 takes the clk flops south of the channel between the engine rows, 17 to 20 the rest in four
+# slices from west to east, and 21 the reg_clk flops
+set channel_middle [expr {([[[$block findInst u_engine0] getBBox] yMax] + [[[$block findInst u_engine2] getBBox] yMin]) / 2}]
+set south_flops {}
+set north_flops {}
+foreach flop $clk_flops {
+  if {[lindex $flop 2] < $channel_middle} {
+    lappend south_flops $flop
+  } else {
+    lappend north_flops $flop
+  }
+}
+stitch $block [serpentine $south_flops $row_height 0] 16
+set north_flops [lsort -integer -index 1 $north_flops]
+set share [expr {int(ceil([llength $north_flops] / 4.0))}]
 for {set chain 0} {$chain < 4} {incr chain} {
   set flops [lrange $north_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
   stitch $block [serpentine $flops $row_height 1] [expr {17 + $chain}]

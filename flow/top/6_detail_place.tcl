@@ -6,12 +6,12 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
-detailed_placement -max_displacement {1500 800}
+legalize -max_displacement {1500 800}
 estimate_parasitics -placement
 
 # setup repair at the slow corner
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-detailed_placement -max_displacement {1500 800}
+legalize -max_displacement {1500 800}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -3,42 +3,56 @@ load_stage $::env(INPUT_ODB) 0
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# spine relief
-# The placed spine is over 85% full, and the legalizer cannot fit the tree's
-# buffers there. The cells are spread again from their own places at a lower
-# density, then repaired.
 estimate_parasitics -placement
 puts [stage_timing "7_cts: placed"]
-global_placement -skip_initial_place -density $respread_density -skip_io
-detailed_placement
-estimate_parasitics -placement
-repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-puts [stage_timing "7_cts: spread"]
 
-# band branch
-# The engine pins stay alone on clk, and every other sink moves behind one
-# buffer near the port. The builder then balances the engines, by the
-# insertion of their model, against the band's tree as a whole.
+# branches
+# The engine pins stay alone on clk. The other sinks move behind one buffer
+# in each band and one in the channel between the engine rows, each for the
+# sinks around it, so that every branch is built where its sinks lie and only
+# the trunk climbs the spine. The builder then balances the engines, by the
+# insertion of their model, against the three branches.
 set clock_net [$block findNet clk]
-set band_net [odb::dbNet_create $block clk_band]
-$band_net setSigType CLOCK
-foreach iterm [$clock_net getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    $iterm disconnect
-    $iterm connect $band_net
-  }
+set south_west [[$block findInst u_engine0] getBBox]
+set south_east [[$block findInst u_engine1] getBBox]
+set north_west [[$block findInst u_engine2] getBBox]
+set spine_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+set south_band_top [$south_west yMin]
+set north_band_bottom [$north_west yMax]
+set branch_places [dict create \
+  south [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 10.0]}] \
+  spine [expr {([$south_west yMax] + [$north_west yMin]) / 2}] \
+  north [expr {$north_band_bottom + [ord::microns_to_dbu 10.0]}]]
+set branch_nets [dict create]
+dict for {name y} $branch_places {
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  set root [odb::dbInst_create $block [$db findMaster $branch_root_buffer] clock_root_$name]
+  $root setLocation $spine_x $y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $clock_net
+  [$root findITerm X] connect $net
+  dict set branch_nets $name $net
 }
-set band_root [odb::dbInst_create $block [$db findMaster $band_root_buffer] band_clock_root]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$band_root setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 10.0]}]
-$band_root setPlacementStatus PLACED
-[$band_root findITerm A] connect $clock_net
-[$band_root findITerm X] connect $band_net
+set branch_sinks [dict create south 0 spine 0 north 0]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal] || [string match clock_root_* [$inst getName]]} {
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $south_band_top} {
+    set branch south
+  } elseif {$y >= $north_band_bottom} {
+    set branch north
+  } else {
+    set branch spine
+  }
+  $iterm disconnect
+  $iterm connect [dict get $branch_nets $branch]
+  dict incr branch_sinks $branch
+}
+puts "7_cts: branch sinks $branch_sinks"
 
 # tree
 # No non-default rule on the clock nets, because their double spacing
@@ -51,9 +65,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 puts "7_cts: [llength [get_cells -quiet clkbuf_*]] clock buffers, [llength [get_cells -quiet delaybuf_*]] delay buffers,\
  [llength [get_cells -quiet clkload*]] dummy loads"
 
-# Buffers in the spine can only leave it along its length, hence the long
-# vertical reach.
-detailed_placement -max_displacement $tree_displacement
+legalize -max_displacement $tree_displacement
 estimate_parasitics -placement
 read_constraints_after_tree
 estimate_parasitics -placement
@@ -69,7 +81,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use $hold_cells
 puts "7_cts: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added by hold repair"
 
-detailed_placement -max_displacement $tree_displacement
+legalize -max_displacement $tree_displacement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

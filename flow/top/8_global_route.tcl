@@ -50,7 +50,7 @@ foreach engine [$block getInsts] {
   }
 }
 puts "8_global_route: $diodes antenna diodes at the engines"
-detailed_placement -max_displacement {1500 800}
+legalize -max_displacement {1500 800}
 global_connect
 check_placement -verbose
 
@@ -72,8 +72,8 @@ puts [stage_timing "8_global_route: first route"]
 # repair on routing estimates
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement -max_displacement {1500 800}
-global_route -end_incremental
+legalize -max_displacement {1500 800}
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 set cells_before [llength [get_cells *]]
@@ -83,12 +83,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use $hold_cells
 puts "8_global_route: [expr {[llength [get_cells *]] - $cells_before}] cells added by timing repair"
 global_route -start_incremental
-detailed_placement -max_displacement {1500 800}
-global_route -end_incremental
+legalize -max_displacement {1500 800}
+global_route -end_incremental -allow_congestion
 global_connect
 
 # antennas of the top's own nets
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 global_connect
 check_placement -verbose
 check_antennas -report_file $report_dir/8_global_route_antennas.txt

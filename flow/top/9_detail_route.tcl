@@ -1,9 +1,8 @@
 source $::env(FLOW_DIR)/back_end.tcl
 load_stage $::env(INPUT_ODB)
+set_thread_count $::env(ROUTE_THREADS)
 
-lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 5 \
+detailed_route -droute_end_iter $route_end_iteration -drc_report_iter_step 5 \
   -output_drc $report_dir/9_detail_route_drc.rpt -verbose 1
 
 # markers left in the router's last report

@@ -6,19 +6,17 @@ set cell_lib [dict create \
 set corners {slow fast}
 set report_dir $::env(REPORT_DIR)
 set result_dir $::env(RESULT_DIR)
+source $::env(FLOW_DIR)/bands.tcl
 set_thread_count $::env(THREADS)
 
-# spine relief ahead of the tree
-set respread_density 0.65
-
 # clock tree, with the kit's fanout limit of 8 on the leaves
-set band_root_buffer sg13g2_buf_1
+set branch_root_buffer sg13g2_buf_4
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
-set tree_displacement {100 1400}
+set tree_displacement {1500 800}
 
 # repair
 set setup_margin 0.05
@@ -28,8 +26,11 @@ set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold 
 
 # routing
 set signal_layers {Metal2 Metal5}
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 20
+# Metal2 keeps most of its tracks, because the spine needs them for the
+# buses that climb it. At 0.3 the spine overflowed by 108 and at 0.4 by
+# 3,252 after 20 passes.
+set layer_adjustments {Metal2 0.20 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 15

@@ -40,3 +40,4 @@ proc cell_summary {path} {
   close $summary
   puts [exec cat $path]
 }
+source $::env(FLOW_DIR)/bands.tcl
