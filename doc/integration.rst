@@ -80,6 +80,18 @@ The register map, the access rules of the register port and the outcome
 of requests that meet are given in the Pitta-IDD interface, section
 Registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 664009b, its last change. The layout runs of
+both levels called for no further RTL change: the engine's open items are
+placement, clock-tree and repair work, and the unread ``ld_last`` and the
+top's unread write-data bits are listed with their reasons in the sign-off
+configurations. Line and branch coverage of both levels and the mutant
+runs are part of CI from the freeze on. A later RTL change needs a reason
+from a report, a review or a failing test, and is made as an ECO with its
+own sign-off configuration.
+
 Open at hand-off
 ----------------
 

@@ -607,8 +607,10 @@ Clock trees and SRAM timing
 Each engine builds its own ``clk`` tree from the pin in the middle of its
 spine edge. The top's ``clk`` tree drives the four engine clock pins and the
 registers of both bands, balanced to the insertion delay that each engine's
-timing model gives. ``reg_clk`` reaches only the register port in the north
-band.
+timing model gives. Below the port the top's sinks are split into three
+branches, one in each band and one for the spine's pipeline registers, each
+rooted in its own area, so that only the trunk climbs the spine.
+``reg_clk`` reaches only the register port in the north band.
 
 The flops that capture SRAM read data are placed within about 100 um of the
 macro pins (see Sizes and margins). If the placed read paths still fail,
@@ -729,6 +731,14 @@ square, with an aspect of 1.1 or less, and the band heights are set from
 the first top-level synthesis. The spine carries the shared symbol bus
 north and the decision buses of the south engines north, with pipeline
 registers in the channel where a path needs them.
+
+Each band holds its units by an inclusive region, so that the spine and the
+channel keep their tracks for the buses that cross them. The top is
+synthesized unit by unit and flattened afterwards, so that every cell keeps
+its unit's name and the regions can be filled by name. A buffer that repair
+or the clock tree places in a band joins the band's region before each
+legalization, since the legalizer keeps every other cell out of a region.
+Only the pipeline registers of the spine and their buffers are free.
 
 The symbol input, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the
 scan ports of engines 0 and 1 and of the south band (bits 0 to 7 and 16)
@@ -1018,6 +1028,10 @@ global route).
 Metal2 and Metal4, the vertical signal layers, give 83 tracks each in 40 um
 at their 0.48 um pitch, 166 in all. Held to 60% use in global routing, to
 leave room for pin access and detours, about 99 remain. The spine therefore
-runs at about 80% of its usable tracks. Placing the scan ports of the north
+runs at about 80% of its usable tracks. Because the spine holds few cells,
+the top's global route keeps 80% of Metal2 and 85% of Metal4 (the engine
+keeps 35% of Metal2 for its dense pin access). The top's TopMetal1 pair over
+the spine and the engines' blockages at the spine's edges take part of the
+rest. Placing the scan ports of the north
 engines and the north band on the north edge keeps their 26 nets out of
 the spine, which would otherwise exceed its usable tracks.

@@ -37,7 +37,7 @@ TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
 TOP_STAGE_DEPS := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE_VIEWS)
 
 .PHONY: engine-abstract top-synth top-floorplan top-scan top-pdn top-global-place top-detail-place top-place \
-  top-image early-top top-clean top-cts top-global-route top-detail-route top-fill top-final top-gds top-tm2 top-signoff
+  top-image early-top top-clean top-cts top-global-route top-detail-route top-fill top-eco top-final top-gds top-tm2 top-signoff
 
 engine-abstract: $(ENGINE_VIEWS)
 
@@ -120,6 +120,7 @@ top-cts: $(TOP_BUILD)/7_cts.odb
 top-global-route: $(TOP_BUILD)/8_global_route.odb
 top-detail-route: $(TOP_BUILD)/9_detail_route.odb
 top-fill: $(TOP_BUILD)/10_fill.odb
+top-eco: $(TOP_BUILD)/11_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -127,7 +128,9 @@ TOP_INPUT_7_cts := $(TOP_BUILD)/6_detail_place.odb
 TOP_INPUT_8_global_route := $(TOP_BUILD)/7_cts.odb
 TOP_INPUT_9_detail_route := $(TOP_BUILD)/8_global_route.odb
 TOP_INPUT_10_fill := $(TOP_BUILD)/9_detail_route.odb
-TOP_INPUT_11_final := $(TOP_BUILD)/10_fill.odb
+TOP_INPUT_11_eco_parasitics := $(TOP_BUILD)/10_fill.odb
+TOP_INPUT_11_eco := $(TOP_BUILD)/10_fill.odb
+TOP_INPUT_12_final := $(TOP_BUILD)/11_eco.odb
 
 $(TOP_STAMPS)/7_cts: $(TOP_BUILD)/6_detail_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/7_cts.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)
@@ -141,8 +144,15 @@ $(TOP_STAMPS)/9_detail_route: $(TOP_BUILD)/8_global_route.odb FORCE
 $(TOP_STAMPS)/10_fill: $(TOP_BUILD)/9_detail_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/10_fill.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 
-$(TOP_STAMPS)/11_final: $(TOP_BUILD)/10_fill.odb FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/11_final.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)
+$(TOP_STAMPS)/11_eco_parasitics: $(TOP_BUILD)/10_fill.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/11_eco_parasitics.tcl flow/engine/extraction.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)
+
+$(TOP_STAMPS)/11_eco: $(TOP_BUILD)/11_eco_parasitics.done FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/10_fill.odb $(foreach corner,slow typ fast,$(TOP_BUILD)/11_eco_parasitics_$(corner).spef) \
+	  $(TOP_FLOW)/11_eco.tcl flow/common/eco.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+
+$(TOP_STAMPS)/12_final: $(TOP_BUILD)/11_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW)/12_final.tcl flow/engine/extraction.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_STAMPS)/7_cts
 	@$(TOP_RUN)
@@ -159,12 +169,21 @@ $(TOP_BUILD)/9_detail_route.odb: $(TOP_STAMPS)/9_detail_route
 $(TOP_BUILD)/10_fill.odb: $(TOP_STAMPS)/10_fill
 	@$(TOP_RUN)
 
+# repair round on the routed layout, from parasitics extracted in a session of their own
+$(TOP_BUILD)/11_eco_parasitics.done: $(TOP_STAMPS)/11_eco_parasitics
+	@$(TOP_RUN)
+	@touch $@
+
+$(TOP_BUILD)/11_eco.odb: STAGE_ENV := ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/11_eco.odb: $(TOP_STAMPS)/11_eco
+	@$(TOP_RUN)
+
 # final.odb, final.def, final.v and one SPEF a corner
-$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/11_final
-	@start=$$(date +%s); INPUT_ODB=$(TOP_INPUT_11_final) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/11_final.tcl > $(TOP_BUILD)/logs/11_final.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/11_final.log; rm -f $@; exit 1; }; \
-	  echo "11_final: $$(($$(date +%s) - start)) s" > $(TOP_BUILD)/reports/11_final_runtime.txt
-	@grep -h "^11_final:" $(TOP_BUILD)/logs/11_final.log $(TOP_BUILD)/reports/11_final_runtime.txt
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/12_final
+	@start=$$(date +%s); INPUT_ODB=$(TOP_INPUT_12_final) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/12_final.tcl > $(TOP_BUILD)/logs/12_final.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/12_final.log; rm -f $@; exit 1; }; \
+	  echo "12_final: $$(($$(date +%s) - start)) s" > $(TOP_BUILD)/reports/12_final_runtime.txt
+	@grep -h "^12_final:" $(TOP_BUILD)/logs/12_final.log $(TOP_BUILD)/reports/12_final_runtime.txt
 
 # the engines' own layout is merged in, so the top waits for the engine's GDS
 $(TOP_STAMPS)/stream: $(TOP_BUILD)/final.odb $(ENGINE_BUILD)/final.gds FORCE

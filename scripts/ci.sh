@@ -49,12 +49,14 @@ cases_current() {
   echo "cases: all generated files match"
 }
 
-# the physical flow runs beside the simulation checks, on its own threads
+# the physical flow and coverage (from the RTL freeze on) run beside the simulation checks, on their own threads
 flow_steps() {
   step engine-place make ci-engine-place THREADS="$THREADS"
   step early-engine signoff run signoff/pitta_engine.toml --early build/pitta_engine/5_global_place.odb --out "$OUT/engine-early"
   step top-synth make top-synth THREADS="$THREADS"
   step early-top signoff run signoff/pitta_idd.toml --early build/pitta_idd/1_synth.v --out "$OUT/top-early"
+  step coverage-engine signoff run signoff/pitta_engine.toml --only coverage -j "$THREADS" --out "$OUT/engine-coverage"
+  step coverage-top signoff run signoff/pitta_idd.toml --only coverage -j "$THREADS" --out "$OUT/top-coverage"
   echo "$passed $failed ${failures[*]}" > "$OUT/flow.result"
 }
 flow_steps > "$OUT/flow.txt" 2>&1 &

@@ -2,6 +2,11 @@ include = "signoff/pitta_idd.limits.toml"
 design = "designs/pitta_idd.json"
 patience = 3
 
+# the builds that a run judges, so that a trial build can be judged as well (-D top_build=...)
+[vars]
+top_build = "build/pitta_idd"
+engine_build = "build/pitta_engine"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pitta_idd/func.sdc"]
@@ -23,6 +28,15 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The engines take rst_n as it comes and release it through their own reset
+# synchronizers, which the engine's own run checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
+modes = ["func"]
+reason = "each engine releases rst_n through its own reset synchronizer, checked as a reset crossing by the engine's sign-off"
 
 [[crossing]]
 scheme = "reset"
@@ -46,6 +60,11 @@ scheme = "qualified"
 from = ["u_reg_port.port_addr", "u_reg_port.port_write", "u_reg_port.port_wdata", "u_reg_port.read_hold"]
 reason = "address, write and write data are held from a reg_clk period before the request reaches clk; the read data is held from before the completion is raised"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "CONTROL bit 0 (CLEAR) is the only writable register bit, so the other write-data bits are ignored, as the register map specifies"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -55,9 +74,9 @@ reason = "the top's scan flops are swapped in and stitched by the flow; the RTL 
 # The hardened engine, four copies.
 [[macro]]
 name = "pitta_engine"
-lef = "build/pitta_engine/abstract/pitta_engine.lef"
-gds = "build/pitta_engine/final.gds"
-lib = { slow = "build/pitta_engine/abstract/pitta_engine_slow.lib", typical = "build/pitta_engine/abstract/pitta_engine_typ.lib", fast = "build/pitta_engine/abstract/pitta_engine_fast.lib" }
+lef = "$engine_build/abstract/pitta_engine.lef"
+gds = "$engine_build/final.gds"
+lib = { slow = "$engine_build/abstract/pitta_engine_slow.lib", typical = "$engine_build/abstract/pitta_engine_typ.lib", fast = "$engine_build/abstract/pitta_engine_fast.lib" }
 
 # Memories inside the engine.
 [[macro]]
@@ -67,6 +86,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [files]
-synth = "build/pitta_idd/1_synth.v"
-odb = "build/pitta_idd/final.odb"
-gds = "build/pitta_idd/final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"

@@ -15,6 +15,13 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "10_fill: antenna round $round, [count_masters "^$antenna_diode\$"] diodes"
 }
 
+# The guides are made again over the final wiring, so that a later repair
+# round finds a guide at every pin, the new diodes' too (RSZ-0074 otherwise).
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion
+
 filler_placement $fill_cells
 global_connect
 puts "10_fill: [count_masters {^sg13g2_fill_}] fill cells, [count_masters {^sg13g2_decap_}] decap cells"

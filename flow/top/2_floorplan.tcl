@@ -59,7 +59,9 @@ foreach inst $engines {
   lassign [dict get $engine_places $name] x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
-cut_rows -halo_width_x 0.96 -halo_width_y 0.0
+# The rows that touch an engine's top or bottom edge are cut, because their
+# Metal1 rail would lie half over the engine's blockage (a short in sign-off).
+cut_rows -halo_width_x 0.96 -halo_width_y 1.0
 
 # pins: symbol input and south chains at the south edge, output, register port and north chains at the north edge
 set die_middle [expr {$margin_x + $core_width / 2}]

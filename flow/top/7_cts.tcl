@@ -65,6 +65,53 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 puts "7_cts: [llength [get_cells -quiet clkbuf_*]] clock buffers, [llength [get_cells -quiet delaybuf_*]] delay buffers,\
  [llength [get_cells -quiet clkload*]] dummy loads"
 
+# The builder gave the root of the south band's register tree 16 loads,
+# above the kit's fanout limit of 8. Such a net is split between buffers of
+# the same size, one for each group of up to 8 loads in order along x.
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+    }
+  }
+  if {[llength $loads] <= $clock_cluster_size} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($clock_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set branch [odb::dbNet_create $block [$net getName]_split$group]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$group]
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[[lindex $member 0] getInst] getLocation] member_x member_y
+      incr x $member_x
+      incr y $member_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  incr split
+}
+puts "7_cts: $split clock nets split for fanout"
+
 legalize -max_displacement $tree_displacement
 estimate_parasitics -placement
 read_constraints_after_tree

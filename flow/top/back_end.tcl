@@ -22,7 +22,9 @@ set tree_displacement {1500 800}
 set setup_margin 0.05
 set hold_margin 0.05
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Repair gets no sg13g2_buf_1: on the collector's long read nets its slews
+# of 0.5 to 0.8 ns cost 0.6 ns of setup once the layout was extracted.
+set dont_use_cells {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # routing
 set signal_layers {Metal2 Metal5}

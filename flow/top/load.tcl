@@ -6,7 +6,7 @@ if {[info exists ::env(INPUT_ODB)]} {
   read_db $::env(INPUT_ODB)
   read_sdc constraints/pitta_idd/flow.sdc
   source $platform/setRC.tcl
-  set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+  set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 
 # standard cells against the core left free by the engines

@@ -59,18 +59,25 @@ layout.read(os.path.abspath(engine_gds), merge)
 engine_cell = layout.cell(engine)
 if engine_cell is None or engine_cell.is_empty():
     sys.exit("stream: the engine's layout was not merged")
-copies = 0
-for instance in list(placeholder.each_parent_inst()):
-    instance.inst().cell_index = engine_cell.cell_index()
-    copies += 1
-if copies != 4:
-    sys.exit(f"stream: {copies} engine copies found, four expected")
+# The top's own instances are changed in place. An instance taken from the
+# placeholder's parent list is a copy, and changing it leaves the placeholder
+# in the layout, which then takes the engines with it when it is deleted.
+for instance in list(top.each_inst()):
+    if instance.cell_index == placeholder.cell_index():
+        instance.cell_index = engine_cell.cell_index()
+left = sum(1 for instance in top.each_inst() if instance.cell_index == placeholder.cell_index())
+if left != 0:
+    sys.exit(f"stream: {left} engine instances still point at the abstract")
 layout.delete_cell(placeholder.cell_index())
 
 output = pya.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(design)
 output_top.copy_tree(top)
+engine_index = output.cell(engine).cell_index() if output.cell(engine) is not None else None
+copies = sum(1 for instance in output_top.each_inst() if instance.cell_index == engine_index)
+if copies != 4:
+    sys.exit(f"stream: {copies} engine copies in the written layout, four expected")
 
 # The SRAM views hold empty bit-cell placeholders, which are allowed. Any
 # other empty cell means a GDS is missing.
