@@ -31,7 +31,7 @@ CHECK_LOG := flow/common/check_log.sh
   engine-detail-place engine-congestion engine-picture check-withdrawn check-floorplan \
   test-withdrawn test-floorplan ci ci-engine-place early-engine engine-clean FORCE \
   engine-scan-stitch engine-cts engine-global-route engine-detail-route engine-fill engine-final \
-  engine-gds engine-views engine-signoff engine-congestion-map
+  engine-eco engine-gds engine-views engine-signoff engine-congestion-map
 
 all: engine-detail-place
 
@@ -98,6 +98,7 @@ engine-cts: $(ENGINE)/8_cts.odb
 engine-global-route: $(ENGINE)/9_global_route.odb
 engine-detail-route: $(ENGINE)/10_detail_route.odb
 engine-fill: $(ENGINE)/11_fill.odb
+engine-eco: $(ENGINE)/12_eco.odb
 engine-final: $(ENGINE)/final.gds engine-views
 engine-gds: $(ENGINE)/final.gds
 
@@ -116,7 +117,22 @@ $(STAMPS)/10_detail_route: $(ENGINE)/9_global_route.odb FORCE
 $(STAMPS)/11_fill: $(ENGINE)/10_detail_route.odb FORCE
 	@$(STAMP) $@ $< $(STAGE_INPUTS)
 
-$(STAMPS)/12_final: $(ENGINE)/11_fill.odb FORCE
+$(STAMPS)/12_eco: $(ENGINE)/11_fill.odb FORCE
+	@$(STAMP) $@ $< $(STAGE_INPUTS) flow/engine/12_eco_parasitics.tcl flow/engine/extraction.tcl
+
+# a repair round on extracted parasitics, which are written in a session of their own
+$(ENGINE)/12_eco.odb: $(STAMPS)/12_eco
+	@mkdir -p $(ENGINE)/reports
+	@echo "$(OPENROAD) flow/engine/12_eco_parasitics.tcl flow/engine/12_eco.tcl"
+	@start=$$SECONDS; \
+	  $(OPENROAD) flow/engine/12_eco_parasitics.tcl > $(ENGINE)/12_eco_parasitics.log 2>&1 \
+	    || { tail -20 $(ENGINE)/12_eco_parasitics.log; exit 1; }; \
+	  $(OPENROAD) flow/engine/12_eco.tcl > $(ENGINE)/12_eco.log 2>&1 || { tail -20 $(ENGINE)/12_eco.log; exit 1; }; \
+	  echo "12_eco: $$((SECONDS - start)) s" > $(ENGINE)/reports/12_eco_runtime.txt
+	@$(CHECK_LOG) $(ENGINE)/12_eco_parasitics.log $(ENGINE)/12_eco.log
+	@grep -h "^12_eco:" $(ENGINE)/12_eco_parasitics.log $(ENGINE)/12_eco.log $(ENGINE)/reports/12_eco_runtime.txt
+
+$(STAMPS)/12_final: $(ENGINE)/12_eco.odb FORCE
 	@$(STAMP) $@ $< $(STAGE_INPUTS) flow/engine/extraction.tcl
 
 $(ENGINE)/final.odb: $(STAMPS)/12_final

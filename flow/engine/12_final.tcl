@@ -2,10 +2,15 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/engine/config.tcl
 source $::env(FLOW_DIR)/engine/config_back_end.tcl
 source $::env(FLOW_DIR)/engine/extraction.tcl
-load_corners $::env(ENGINE_DIR)/11_fill.odb
+load_corners $::env(ENGINE_DIR)/12_eco.odb
 set block [ord::get_db_block]
 set output_dir $::env(ENGINE_DIR)
 set report_dir $output_dir/reports
+
+# In the repair session, check_power_grid after the router and the fill
+# rejected its own -error_file (STA-0562), so the grid is checked here.
+check_power_grid -net VDD -error_file $report_dir/12_final_vdd.rpt
+check_power_grid -net VSS -error_file $report_dir/12_final_vss.rpt
 
 # written ahead of the extraction, which drops the router's patches
 write_db $output_dir/final.odb

@@ -42,6 +42,15 @@ proc pin_arrival {pin corner} {
   return [dict get $found clk $corner]
 }
 
+proc net_driver_of_cell {cell} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -162,12 +171,127 @@ proc clock_figures {stage} {
   close $channel
 }
 
+# Each output leaves through a buffer of its own, so that the top sees one
+# known driver at every pin and no flop drives the port wire directly.
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+
+# The placer puts some SRAM read registers on the far side of a macro from
+# the read mux, and the wire around the macro then lies on the read path.
+# Such a register is moved beside its mux (or the SRAM pin), so that the
+# long wire is on its output, which has the whole cycle.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^A_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set captures {}
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isOutputSignal] || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {[is_flop [$cell getMaster]]} {
+        lappend captures [list $cell $iterm]
+        continue
+      }
+      set output [net_driver_of_cell $cell]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach next [[$output getNet] getITerms] {
+        if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D" && [is_flop [[$next getInst] getMaster]]} {
+          lappend captures [list [$next getInst] $output]
+        }
+      }
+    }
+    foreach capture $captures {
+      lassign $capture flop source
+      lassign [$source getAvgXY] found source_x source_y
+      lassign [[$flop findITerm D] getAvgXY] found x y
+      if {abs($x - $source_x) + abs($y - $source_y) > $read_capture_reach * [[$block getDb] getDbuPerMicron]} {
+        $flop setLocation $source_x $source_y
+        $flop setPlacementStatus PLACED
+        incr pulled
+      }
+    }
+  }
+}
+detailed_placement
+puts "8_cts: $pulled SRAM read registers moved beside their source"
+
+# The tree builder hangs some registers on an upper branch up to 250 um away,
+# and the slew at the end of that wire breaks the clock pin limit. Such
+# registers get a buffer beside them, shared by the ones close together.
+# Clock gates are left alone, because a buffer ahead of the decoder's gate
+# delays most registers and moves the port budgets by 0.4 ns.
+proc buffer_far_clock_sinks {block reach master} {
+  set units [[$block getDb] getDbuPerMicron]
+  set far [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![is_flop [$inst getMaster]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$clock_pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $units} {
+      dict lappend far [$net getName] [list $clock_pin $x $y]
+    }
+  }
+  set count 0
+  dict for {net_name sinks} $far {
+    while {[llength $sinks] > 0} {
+      lassign [lindex $sinks 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink pin x y
+        if {[llength $group] < $::clock_cluster_size && abs($x - $first_x) + abs($y - $first_y) < $::clock_cluster_diameter * $units} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        lassign $sink pin x y
+        lappend pins [get_pins "[[$pin getInst] getName]/CLK"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $units}] [expr {$sum_y / [llength $group] / $units}]]
+      insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+        -buffer_name clkbuf_sink_$count -net_name clknet_sink_$count
+      incr count
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_sink_} [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "8_cts: $count buffers ahead of far clock sinks"
+}
+
 # tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+buffer_far_clock_sinks $block $clock_sink_reach $clock_sink_buffer
 detailed_placement
 set clock_buffer_count [llength [get_cells -quiet clkbuf_*]]
 puts "8_cts: $clock_buffer_count clock buffers, [llength [get_cells -quiet clkload*]] dummy loads"

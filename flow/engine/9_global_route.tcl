@@ -48,7 +48,7 @@ foreach corner $corners {
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 set cells_before [llength [get_cells *]]
@@ -59,7 +59,7 @@ set_dont_use $hold_cells
 puts "9_global_route: [expr {[llength [get_cells *]] - $cells_before}] cells added by timing repair"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_connect
 
 # The router behind repair_antennas has no congestion iterations of its own
@@ -71,6 +71,16 @@ global_connect
 check_placement -verbose
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/9_global_route_congestion.rpt
+
+# Hold cells and the detours of the last route leave a few nets over the
+# slew and capacitance limits, so they are repaired once more on that route.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement -verbose
 check_antennas -report_file $report_dir/9_global_route_antennas.rpt
 puts "9_global_route: [count_masters $block "^$antenna_diode\$"] antenna diodes in all"
 

@@ -13,6 +13,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+set clock_sink_reach 150
+set read_capture_reach 150
+set clock_sink_buffer sg13g2_buf_4
 set sram_clock_advance 0.3
 set setup_margin 0.1
 set hold_margin 0.08

@@ -1,0 +1,234 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/engine/config.tcl
+source $::env(FLOW_DIR)/engine/config_back_end.tcl
+load_corners $::env(ENGINE_DIR)/11_fill.odb
+source $::env(FLOW_DIR)/common/layers.tcl
+set block [ord::get_db_block]
+set report_dir $::env(ENGINE_DIR)/reports
+set sram_input_slew_limit 0.5952
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(ENGINE_DIR)/12_eco_parasitics_$corner.spef
+}
+read_constraints_after_tree
+foreach corner $corners {
+  puts [format "12_eco: before repair, %s worst setup %.3f ns, worst hold %.3f ns" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# placement and connectivity before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# An input that reaches logic gets a buffer beside its pin, so that the top
+# drives exactly one cell there. The pin's antenna diode stays on the port net.
+# The buffer is the largest, because it drives the whole wire to the loads,
+# and a sg13g2_buf_4 there cost the ld_first paths 0.3 ns.
+set core_edge [expr {[[$block getCoreArea] xMax] - 10 * [[$block getDb] getDbuPerMicron]}]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND} || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [[$port getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq $antenna_diode} {
+      continue
+    }
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set units [[$block getDb] getDbuPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [expr {$core_edge / double($units)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "12_eco: $port_buffers input buffers"
+
+# An SRAM input within 10% of its slew limit gets a buffer beside the macro,
+# shared by the pins of its net. Repair on these estimates left such pins of
+# the channel store 2% to 10% over the limit after the route.
+set units [[$block getDb] getDbuPerMicron]
+set near [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {CLK$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > 0.9 * $sram_input_slew_limit} {
+      dict lappend near [[$iterm getNet] getName] [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+}
+set sram_buffers 0
+dict for {net_name pins} $near {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads {}
+  foreach entry $pins {
+    lassign $entry pin x y
+    lappend loads $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]] \
+    -buffer_name sram_buffer_$sram_buffers -net_name sram_net_$sram_buffers
+  incr sram_buffers
+}
+puts "12_eco: $sram_buffers buffers ahead of SRAM inputs"
+
+# Repair on the extracted parasitics. Nets that the repair touches lose them
+# and read faster than they will be routed. The slew and capacitance margins
+# are therefore wider than before the route, and hold cells go only where
+# setup keeps 0.3 ns. With 10% and 0.2 ns, the SRAM address nets of the
+# channel store stayed 10% over their slew limit and a hold cell on ld_first
+# cost its path 0.24 ns.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
+
+# The input nets are held, so that a port meets a buffer and never a hold cell.
+set input_nets {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" && ![[$port getNet] isDoNotTouch]} {
+    lappend input_nets [$port getNet]
+  }
+}
+foreach net $input_nets {
+  $net setDoNotTouch 1
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -max_buffer_percent 5
+set_dont_use $hold_cells
+foreach net $input_nets {
+  $net setDoNotTouch 0
+}
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move in legalization and the routing around them stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved are routed again
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach pin $pins {
+      if {[dict exists $moved [lindex [split $pin /] 0]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "12_eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again"
+global_route -end_incremental
+global_connect
+
+detailed_route -droute_end_iter $route_end_iteration -drc_report_iter_step 5 \
+  -output_drc $report_dir/12_eco_drc.rpt -verbose 1
+set markers 0
+if {[file exists $report_dir/12_eco_drc.rpt]} {
+  set channel [open $report_dir/12_eco_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "12_eco: $markers router markers"
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -droute_end_iter $route_end_iteration -verbose 1
+  puts "12_eco: antenna round $round, [count_masters $block "^$antenna_diode\$"] diodes"
+}
+
+filler_placement $fill_cells
+global_connect
+puts "12_eco: [count_masters $block {^sg13g2_fill_}] fill cells"
+
+check_placement -verbose
+check_antennas -report_file $report_dir/12_eco_antennas.rpt
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  error "$loose supply pins are not connected"
+}
+
+estimate_parasitics -placement
+write_stage_reports 12_eco
+save_stage 12_eco
