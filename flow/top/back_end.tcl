@@ -20,10 +20,7 @@ set tree_displacement {1500 800}
 
 # repair
 set setup_margin 0.05
-# Flat timing with the engine's netlist reads port hold up to 0.13 ns worse than
-# the top with the engine's model, because the mean clock arrival that the port
-# budgets count from then includes the engines' registers.
-set hold_margin 0.15
+set hold_margin 0.05
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Repair gets no sg13g2_buf_1: on the collector's long read nets its slews
 # of 0.5 to 0.8 ns cost 0.6 ns of setup once the layout was extracted.
