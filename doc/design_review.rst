@@ -97,10 +97,11 @@ whose run has not been made says so.
        north edge, which takes 26 nets out of the spine.
      - first top-level global route, with the spine's overflow and track
        use recorded under ``runs/``
-     - open, the first top-level global route (``runs/top_route.rst``)
-       counts about 137 nets at the row channel against 99 usable tracks,
-       because the top's own logic is placed in the spine and the channel
-       instead of its bands
+     - closed: with the bands' units held in their bands and 80% of Metal2
+       kept in global routing, the routed top (``build/pitta_idd``,
+       ``runs/top_route.rst``) counts 81 nets at the row channel against
+       136 usable tracks, and its global route ends without overflow. The
+       first route, with the top's logic in the spine, counted about 137
    * - DR-8
      - The locked cell counts are twice the estimates, and the size check
        allows 1.5 times that, so a level may reach three times its

@@ -84,10 +84,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 664009b, its last change. The layout runs of
-both levels called for no further RTL change: the engine's open items are
-placement, clock-tree and repair work, and the unread ``ld_last`` and the
-top's unread write-data bits are listed with their reasons in the sign-off
-configurations. Line and branch coverage of both levels and the mutant
+both levels called for no further RTL change: the misses of their
+sign-off runs were closed by placement, clock-tree and repair work, and the
+unread ``ld_last`` and the top's unread write-data bits are listed with
+their reasons in the sign-off configurations. Line and branch coverage of both levels and the mutant
 runs are part of CI from the freeze on. A later RTL change needs a reason
 from a report, a review or a failing test, and is made as an ECO with its
 own sign-off configuration.
@@ -95,8 +95,10 @@ own sign-off configuration.
 Open at hand-off
 ----------------
 
-Neither level is signed off. The items below stand in ``signoff/pending``
-with their figures, and the run records give the causes.
+The engine is signed off: its whole run ends with SIGNOFF PASS
+(``runs/engine_closure.rst``). The top's whole run is recorded in
+``runs/top_route.rst``. The items below stand in ``signoff/pending`` with
+their figures.
 
 .. list-table::
    :header-rows: 1
@@ -104,23 +106,22 @@ with their figures, and the run records give the causes.
    * - Level
      - Item
      - State
-   * - ``pitta_engine``
-     - whole sign-off run on the routed layout
-     - 25 checks pass, among them DRC, LVS, antennas, IR drop, equivalence,
-       crossings and the netlist simulation (``runs/engine_signoff.rst``)
-   * - ``pitta_engine``
-     - setup and hold
-     - -0.118 ns setup at slow on the slot mux read path, -0.085 ns hold at
-       fast into scan inputs of the demapper's capture flops
-   * - ``pitta_engine``
-     - clock-pin slew and electrical limits
-     - 238.8 ps on 2 clock pins at typical against 150 ps, 17 slew and 7
-       capacitance violations, 15 outputs without a port buffer
    * - ``pitta_idd``
-     - routing and every layout and timing check
-     - not run, because the top's global route overflows while its logic
-       crowds the spine (``runs/top_route.rst``)
+     - flat timing across the hierarchy (own check)
+     - setup passes at every corner and mode. Hold fails only from input
+       ports to their first registers (worst -0.312 ns at slow from
+       ``scan_in[17]``, -0.162 ns at fast), because the flat view's mean
+       clock arrival, which the port budgets count from, includes the
+       engines' registers, which the top's tree clocks 0.19 to 0.62 ns
+       ahead of the bands. The top's own run, with the engine's model, meets
+       hold on the same paths.
+   * - both
+     - clean rebuild
+     - ``make signoff`` from a clean checkout to GDS was not run in one
+       piece. The engine's stages 8 to 12 ran in a copy of its build folder
+       and were copied back with their stamps, and the top was built by make
+       against a byte-identical copy of the engine's final files.
 
 The engine views in the hand-off (LEF, Liberty per corner, netlist, SPEF
-and GDS) are those of this routed engine. Figures that rest on them at the
-top are estimates.
+and GDS) are those of the signed-off engine. Figures that rest on them at
+the top are estimates of the engine's part.

@@ -1032,6 +1032,7 @@ runs at about 80% of its usable tracks. Because the spine holds few cells,
 the top's global route keeps 80% of Metal2 and 85% of Metal4 (the engine
 keeps 35% of Metal2 for its dense pin access). The top's TopMetal1 pair over
 the spine and the engines' blockages at the spine's edges take part of the
-rest. Placing the scan ports of the north
+rest. The routed top counts 81 nets there, 46 on Metal2 and 36 on
+Metal4 (the Pitta-IDD run records, top routing). Placing the scan ports of the north
 engines and the north band on the north edge keeps their 26 nets out of
 the spine, which would otherwise exceed its usable tracks.

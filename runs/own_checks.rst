@@ -285,13 +285,63 @@ never makes such a run. The first demapper pass of a frame reads no priors,
 so its writes are counted apart: in the RTL run 110,592 writes had a read
 in their pass and 36,864 had none, exactly one pass in four.
 
-Not checked yet
----------------
+Final netlists
+--------------
 
-Flat timing, the scan flush of the top's final netlist, the four-state and
-turnaround runs on both final netlists, TM2.bR on the top's GDS and the
-withdrawn-shape check of the top's final netlist wait for the top's final
-netlist, SPEF and GDS. The
-TM2.bR script has been run only on its hand-made case and was not compared
-with the kit's own deck. The netlist runs so far came from stages before
-routing, where clock trees and wires differ from the final ones.
+``make own-checks-netlist`` ran on the final netlists, parasitics and GDS of
+both levels (engine of commit 3fbb9cc, top of ``build/pitta_idd`` at
+f0bcccc), with its reports in ``build/checks``, in 29 minutes::
+
+    flat_timing: FAIL func slow hold worst slack -0.312 ns, total negative -0.312 ns
+    flat_timing: FAIL func fast hold worst slack -0.162 ns, total negative -0.609 ns
+    scan_shift_sim: PASS 4 chains of pitta_engine, 4950 flops
+    scan_shift_sim: PASS 22 chains of pitta_idd, 24829 flops
+    four_state_sim: PASS netlist
+    turnaround_monitor: PASS netlist, limit 8 cycles
+    utilization: pitta_idd 0.393, 458982 um2 of cells (14902, 5029 scan flops) over 1168198 um2 of core outside the engines
+    tm2_spacing: PASS no TopMetal2 run over 50 um closer than 5 um to a wide line
+    check_withdrawn: PASS, no withdrawn shape in 16 netlist(s)
+    own-checks-netlist: FAIL in flat-timing
+
+Flat setup passes at every corner and in both modes, and so does hold
+inside the engines and between the levels. Every hold miss runs from an
+input port to its first register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow
+     - Fast
+   * - ``scan_in[17]`` to a decision buffer register
+     - -0.312 ns
+     - -0.162 ns
+   * - ``sym_data[10]``, ``[27]``, ``[6]`` to the dispatcher's port register
+     - met
+     - -0.121 to -0.066 ns
+   * - ``scan_in[19]`` to a counter register
+     - met
+     - -0.065 ns
+   * - ``out_ready`` to three collector registers
+     - met
+     - -0.059 to -0.003 ns
+
+The port budgets count from the mean clock arrival at the registers. In the
+flat view that mean includes the engines' 19,800 registers, which the top's
+tree clocks 0.19 ns (fast) to 0.62 ns (slow) ahead of the bands, because the
+tree balances the bands to the latest register of the engine's model rather
+than to its mean. The top's own run, with the engine's model, counts only
+the top's registers and meets hold on the same paths. Balancing the bands to
+the engines' mean register arrival would make both views agree. A hold
+margin of 0.15 ns at the top was tried instead and broke setup
+(``runs/top_route.rst``). The miss stands in ``signoff/pending``.
+
+The same checks on the trial top of ``build/top_r3`` with the engine of
+commit db126af (``build/checks_r3``) also failed flat timing inside the
+engines, at -0.112 ns hold, which the engine's closure removed.
+
+Not checked
+-----------
+
+The TM2.bR script was not compared with the kit's own deck. The kit's
+stricter antenna deck was not run on either GDS.

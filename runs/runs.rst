@@ -172,3 +172,39 @@ run before the clock tree and detailed routing.
      - 498,139 (70,434 placed, two passes)
      - not run
      - 619,681 before the diodes
+   * - ``top_route`` (``build/top_r2``)
+     - a14d58c
+     - top routed with the bands fenced, extracted, repair round crashed
+     - -0.656
+     - -1.855
+     - 0.032 ns (fast)
+     - 0 (50 passes)
+     - 0
+     - 582,225 before the fill
+   * - ``top_route`` (``build/top_r3``)
+     - 0e50903
+     - top routed, repair round, GDS, trial sign-off without the engine's closure
+     - +0.054
+     - 0
+     - 0.050 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - 592,915
+   * - ``engine_closure`` (``build/signoff-engine-record``)
+     - 3fbb9cc
+     - engine routed with the closure changes, whole sign-off run, SIGNOFF PASS
+     - +0.054
+     - 0
+     - 0.053 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - 776,296
+   * - ``top_route`` (``build/pitta_idd``)
+     - 3fbb9cc
+     - top routed on the closed engine's views, repair round, GDS, whole sign-off run
+     - +0.001
+     - 0
+     - 0.052 ns (fast)
+     - 0
+     - 0 (router)
+     - 594,107

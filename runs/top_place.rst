@@ -2,7 +2,9 @@ Top level to detailed placement
 ===============================
 
 The top ``pitta_idd`` is placed from its own synthesized logic and four
-copies of the engine's abstract. The flow runs in ``flow/top`` as one
+copies of the engine's abstract. The runs below led to the first top-level
+route. The bands are now held by regions, as ``runs/top_route.rst``
+records, and ``runs/top_place.png`` shows the final build's placement. The flow runs in ``flow/top`` as one
 OpenROAD script a stage, each saving ``build/pitta_idd/<n>_<stage>.odb``, and
 is driven by the targets in ``flow/top.mk``.
 

@@ -83,57 +83,79 @@ than 8 loads between copies of its driver.
 Routing and extraction
 ----------------------
 
-.. list-table:: Runs
+.. list-table:: Runs (r2 and r3 with the views of the engine of db126af, the final build with those of the closed engine of 3fbb9cc)
    :header-rows: 1
 
    * - Point
      - First route, 9e4b4a5
      - ``build/top_r2``
      - ``build/top_r3``
+     - ``build/pitta_idd``
    * - Cells after the tree
      - 26,828
      - 22,004
-     - see below
+     - 21,965
+     - 21,986
    * - Clock and delay buffers
      - 2,148
      - 1,988
-     - 1,942
+     - 1,944
+     - 1,947
    * - Slow setup after the tree (placement parasitics)
      - -4.226 ns
      - +0.057 ns
+     - +0.047 ns
      - +0.047 ns
    * - Fast hold after the tree
      - +0.030 ns
      - +0.049 ns
      - +0.054 ns
+     - +0.013 ns
    * - Band register arrival spread, slow
      - 1.27 ns
      - 0.50 ns
-     -
+     - 0.45 ns
+     - 0.51 ns
    * - Global-route overflow
      - 498,139
+     - 0
      - 0
      - 0
    * - Nets in the spine at the channel
      - about 140
      - 82 (47 on Metal2, 36 on Metal4)
      - 80 (41 on Metal2, 39 on Metal4)
+     - 81 (46 on Metal2, 36 on Metal4)
    * - Slow setup at global route, after repair
      - not reached
      - -0.091 ns
      - -0.170 ns
+     - -0.075 ns
    * - Detailed-route markers
      - not run
      - 0 after 5 iterations (756 s on 8 threads)
-     -
-   * - Slow setup, extracted
+     - 0 (791 s)
+     - 0 (746 s)
+   * - Slow setup, extracted, before the repair round
      - not run
      - -0.656 ns (9 endpoints)
-     -
-   * - Fast hold, extracted
+     - -0.110 ns
+     - -0.101 ns
+   * - Slow setup, extracted, final
+     - not run
+     - no repair round (it crashed, see below)
+     - +0.054 ns
+     - +0.001 ns
+   * - Fast hold, extracted, final
      - not run
      - +0.032 ns
-     -
+     - +0.050 ns
+     - +0.052 ns
+   * - Cells, final (without fill)
+     - not run
+     - not counted
+     - 22,285
+     - 22,357
 
 In ``build/top_r2`` the extracted slow corner missed by 0.656 ns on the
 collector's read of the decision buffers into ``fetch_data``. Repair at
@@ -147,6 +169,24 @@ extracted::
                                  -0.656   slack (VIOLATED)
 
 From ``build/top_r3`` on, repair gets no ``sg13g2_buf_1``.
+
+Repair round on the routed layout
+---------------------------------
+
+``11_eco`` repairs the extracted layout: the parasitics are extracted in a
+session of their own (``11_eco_parasitics``), because the extraction
+rewrites the wires that it reads. The round then runs ``repair_design``,
+setup repair and hold repair (hold cells only where setup keeps 0.2 ns),
+legalizes with every unchanged cell locked, removes the wires of each net
+whose pins changed or moved, and routes, repairs antennas and fills again.
+In ``build/top_r2`` the round stopped twice: with
+``global_route -start_incremental`` ahead of the repair, the resizer found
+no guide at an antenna diode that the fill stage had added (RSZ-0074), and
+without it ``repair_timing`` crashed in the global router's callback
+(``grt::GlobalRouter::addDirtyNet``, signal 11). The fill stage now routes
+the guides again over its final wiring, and the round starts from those
+guides. In the final build the round changed 44 cells, routed 88 nets again
+in 251 s and ended with 0 markers.
 
 Trial sign-off on the routed top
 --------------------------------
@@ -185,3 +225,51 @@ build/signoff-top-r2pre``). It found, besides the setup miss above:
 Equivalence, placement, grid, antennas, power, IR drop, parasitics,
 corners, clocks, SDC, constrained endpoints and exceptions passed. DRC was
 not run in this trial.
+
+Hold margin
+-----------
+
+Flat timing of ``build/top_r3`` with the engine's netlist (``make
+own-checks-netlist`` into ``build/checks_r3``) read the hold of the scan
+inputs up to 0.13 ns worse than the top's own run with the engine's model
+(``scan_in[20]`` into the collector at -0.083 ns, fast corner), because the
+mean clock arrival that the port budgets count from then includes the
+engines' registers, which the tree clocks 0.19 to 0.54 ns ahead of the bands.
+A trial with a hold margin of 0.15 ns on the engine of the closure run put
+2,758 hold cells into the north band in ``7_cts`` and left the collector's
+read at -2.121 ns, so the margin stays at 0.05 ns.
+
+Whole sign-off run
+------------------
+
+The final top in ``build/pitta_idd`` (flow of commit f0bcccc, against the
+closed engine of commit 3fbb9cc) was judged with ``signoff run
+signoff/pitta_idd.toml --record --out build/signoff-top-record -j 4``, which
+took 35 minutes and ended::
+
+    SIGNOFF PASS pitta_idd: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner
+     - +0.001 ns
+   * - Hold, fast corner
+     - +0.052 ns
+   * - Clock-pin slew, typical corner
+     - 82.9 ps
+   * - Clock skew, port skew
+     - 0.500 ns, 0.145 ns
+   * - Static IR drop
+     - 0.16%
+   * - DRC markers
+     - 0 (the engines as black boxes, density not checked)
+   * - Power, typical corner, workload
+     - 174.0 mW, of which 161.8 mW in the four engines
+   * - Cells, placed and routed
+     - 22,357 (594,107 um2 of cells)
+
+The figures were written to ``runs/signoff.csv``. The own checks on the same
+netlists are recorded in ``runs/own_checks.rst``.

@@ -9,7 +9,7 @@ dispatcher, an in-order collector, a register port and four copies of the
 hardened engine partition `pitta_engine`, each with two 512x32 channel-store
 macros and three 512x16 extrinsic banks of the new SRAM release.
 
-![Top level after detailed placement](runs/top_place.png)
+![Top level after detailed placement: the north band, the spine's repeaters and pipeline registers, and the south band](runs/top_place.png)
 
 The specification, the interface and the design review are in `doc/`, the
 run records in `runs/`.
@@ -17,57 +17,57 @@ run records in `runs/`.
 ## Targets
 
 Each figure names the commit and the run that produced it. Timing figures
-before routing are estimates (ideal clocks, placement parasitics), and the
-top's also rest on the engine's abstract and timing model.
+before routing are estimates (ideal clocks, placement parasitics). The top's
+figures rest on the engine's abstract and timing model, as its sign-off
+does, and the flat-timing row reads both netlists with their parasitics.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`) | 8ac2565, bench run `workload` under `signoff run --only bench` |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 8ac2565, bench run `workload` |
-| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL and on the routed engine netlist | cdb0bd4, `scripts/turnaround_monitor` (`runs/own_checks.rst`) |
-| Engine setup, slow corner, routed and extracted | slack not negative | -0.118 ns (3 endpoints) | db126af, whole engine sign-off run (`runs/engine_signoff.rst`) |
-| Engine hold, fast corner, routed and extracted | slack not negative | -0.085 ns (28 endpoints) | db126af, whole engine sign-off run |
-| Engine placed slack, slow corner, scan flops, 5% derates, 0.26 ns | no worse than -0.43 ns | +0.186 ns | c405255, `make engine-detail-place` (`runs/engine_placement.rst`) |
-| Top placed slack, same conditions | no worse than -0.43 ns | -0.062 ns | 65fa850, `make top-place` run H (`runs/top_place.rst`) |
+| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL, on the engine's netlist and on both final netlists | f0bcccc, `make own-checks-netlist` (`build/checks`) |
+| Engine setup, slow corner, routed and extracted | slack not negative | +0.054 ns | 3fbb9cc, whole engine run with `--record` (`build/signoff-engine-record`, `runs/engine_closure.rst`) |
+| Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns | 3fbb9cc, same run |
+| Top setup, slow corner, routed and extracted | slack not negative | +0.001 ns | f0bcccc, whole top run (`build/signoff-top-record`, `runs/top_route.rst`) |
+| Top hold, fast corner, routed and extracted | slack not negative | +0.052 ns | f0bcccc, same run |
+| Flat timing across the hierarchy, both netlists and SPEF | slack not negative | setup met at every corner and mode; hold -0.312 ns (slow) and -0.162 ns (fast), only from input ports to their first registers | f0bcccc, `make flat-timing` (`build/checks`) |
 | Engine utilization on the scan-swapped netlist | 53% plus or minus 1 | 52.8% | c405255, `make check-floorplan` |
-| Engine outline | rectangle up to 1.5:1 | 1,442.88 x 1,319.22 um (1.09) | c405255, `runs/engine_outline.rst` |
-| Top outline | near-square | 2,945.28 x 3,039.12 um die (1.03) | 65fa850, run H |
-| Engine cells (size check) | at most 54,000 | 43,791 | db126af, whole engine sign-off run |
-| Top cells (size check) | at most 30,000 | 15,875 | 56a7126, `runs/size.rst` |
-| Engine static IR drop | 1.5% per rail | 0.12% (1.47 mV) | db126af, whole engine sign-off run |
-| Engine DRC and LVS | clean | clean (3 of 3, 11 of 11) | db126af, whole engine sign-off run |
-| Engine global-route overflow | 0 | 0 after detailed routing | db126af, `runs/engine_route.rst` |
-| Top global-route overflow | 0 | 498,139 | 9e4b4a5, `runs/top_route.rst` |
-| Withdrawn SRAM shape in any netlist | none | none in 14 netlists of both levels | cdb0bd4, `check-withdrawn-all` |
-| Signals on Metal2 to Metal5 | both levels | engine routed on Metal2 to Metal5 only | db126af, whole engine sign-off run |
-| Sign-off | SIGNOFF PASS at both levels | engine: 26 checks pass, slack, clocks and electrical open; top not run | 3c1f6b0, whole engine run with `--record` (`runs/engine_signoff.rst`) |
+| Top utilization on the scan-swapped netlist | none set | 39.3% | f0bcccc, `make utilization` |
+| Engine outline | rectangle up to 1.5:1 | die 1,442.88 x 1,319.22 um (1.09), core 1,422.72 x 1,296.54 um | c405255, `runs/engine_outline.rst` |
+| Top outline | near-square | die 2,945.28 x 3,039.12 um (1.03), core 2,926.08 x 3,001.32 um | f0bcccc, `make top-final` |
+| Engine cells (size check) | at most 54,000 | 43,791 (52,407 placed and routed) | 3fbb9cc, whole engine run |
+| Top cells (size check) | at most 30,000 | 14,902 (22,357 placed and routed) | f0bcccc, whole top run |
+| Static IR drop | 1.5% per rail and level | engine 0.12% (1.40 mV), top 0.16% | engine and top runs above |
+| DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine and top runs above |
+| Global-route overflow | 0 | engine 0, top 0 (81 nets cross the spine at the row channel) | engine 3fbb9cc, top f0bcccc (`runs/top_route.rst`) |
+| Detailed-route markers | 0 | engine 0, top 0 | same runs |
+| Clock-pin slew | at most 150 ps | engine 80.5 ps, top 82.9 ps | engine and top runs above |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no run over 50 um closer | f0bcccc, `make tm2-spacing` |
+| Withdrawn SRAM shape in any netlist | none | none in 16 netlists of both levels | f0bcccc, `make check-withdrawn-all` |
+| Power, typical corner, workload | none set | engine 40.45 mW, top 174.0 mW (the engines' included) | engine and top runs above |
+| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); flat timing open | engine and top runs above |
 
 ## State
 
-The RTL, the reference model and the self-checking testbench are whole. The
-bench passes its twelve runs at both levels, the mutant bars are met at
-both levels, and coverage is 100% of lines and 98.9% of branches at the
-engine. Both levels are placed at full size on the designed floorplan,
-within the trial target at the slow corner. The engine is routed to GDS
-with its views, and its whole sign-off run fails only on a few timing and
-electrical items. The design is not signed off, and the RTL is not frozen.
+The RTL is frozen at commit 664009b (see the integration notes), and the
+bench, coverage and mutants run in CI. Both levels are routed to GDS on the
+new SRAM release. The whole sign-off runs of both levels end with SIGNOFF PASS
+(`build/signoff-engine-record` and `build/signoff-top-record`, both with
+`--record`). The design is not signed off as a whole, because the project's
+flat timing across the hierarchy still fails hold from input ports to their
+first registers, and `make signoff` has not been run from a clean checkout
+in one piece (the final databases were built stage by stage with make).
 
-Open (each stands in `signoff/pending` with its figure):
-- Engine: 3 setup endpoints at slow (-0.118 ns on the slot mux read path),
-  28 hold endpoints at fast (-0.085 ns), 2 clock pins over the clock slew
-  limit, 17 slew and 7 capacitance violations, 15 outputs without a port
-  buffer. A repair round on the routed layout did not route and is not in
-  the flow (`runs/engine_route.rst`).
-- Top: the global route overflows because the top's logic fills the spine
-  and the channel between the engine rows while its bands stay nearly
-  empty, so about 137 nets cross the row channel against 99 usable tracks
-  (DR-7, `runs/top_route.rst`). Routing, GDS and the top's whole sign-off
-  run wait for that floorplan fix.
-- Own checks that need the top's final netlist, parasitics and GDS (flat
-  timing, scan shift, four-state, turnaround, TopMetal2 spacing) have run
-  only on the engine's final netlist and on the top before routing.
+Open (the first item stands in `signoff/pending` with its figure):
+- Flat timing (`make flat-timing`): hold from input ports to their first
+  registers fails by up to 0.312 ns at slow and 0.162 ns at fast, because
+  the flat view's mean clock arrival includes the engines' registers, which
+  the top's tree clocks 0.19 to 0.62 ns ahead of the bands (the tree
+  balances the bands to the engine model's latest register). Setup passes
+  everywhere, and so does hold inside and between the levels.
+- The kit's stricter antenna deck was not run on either GDS.
 - Both levels are over their size estimates (engine 43,791 cells against
-  18,000, top 15,875 against 10,000), and the engine over its planned
+  18,000, top 14,902 against 10,000), and the engine over its planned
   outline (`runs/size.rst`).
 
 ## Use
@@ -84,6 +84,7 @@ OpenROAD flow platform in `$FLOW_HOME`.
 | `make engine-detail-place` | engine from synthesis to detailed placement, one database a stage under `build/pitta_engine` |
 | `make top-place` | top from synthesis to detailed placement with the engine's abstract |
 | `make engine-final engine-signoff` | engine from its placement to the routed database, GDS, abstract, Liberty per corner and SPEF, then its whole sign-off run |
+| `make top-final top-signoff` | top from its placement to the routed database, GDS with the engines merged, netlist and SPEF, then its whole sign-off run |
 | `make signoff` | whole sign-off runs of both levels and every own check |
 | `make -f tb/sim.mk bench-run` | the bench's runs, built as the sign-off bench check builds them |
 
