@@ -79,7 +79,7 @@ OpenROAD flow platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, the generated cases, the bench and mutants at both levels, the own checks that need only the RTL, the engine flow through global placement with its checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-test, the generated cases, the bench and mutants at both levels, the own checks that need only the RTL, the engine flow through global placement with its checks, `signoff run --early` and coverage at both levels (about 22 minutes from a fresh clone) |
 | `python3 -m model.generate --window 12 --out tests/cases` | regenerates the test cases from the reference model |
 | `make engine-detail-place` | engine from synthesis to detailed placement, one database a stage under `build/pitta_engine` |
 | `make top-place` | top from synthesis to detailed placement with the engine's abstract |
