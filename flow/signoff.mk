@@ -20,18 +20,28 @@ WITHDRAWN_NETLISTS ?= $(sort build/pitta_engine/1_synth.v build/pitta_engine/3_s
 
 EXPECT_FAIL := scripts/expect_fail
 
-.PHONY: signoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
+.PHONY: signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
   check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs
 
 # whole runs of both levels, then the project's own checks
-signoff: $(ENGINE_FINAL) $(TOP_FINAL)
+# The engine is built to its GDS and views first, and the top in a make of its own, which then finds the
+# routed engine (ENGINE_ODB in the Makefile) rather than the placed one.
+signoff:
+	$(MAKE) --no-print-directory engine-final
+	$(MAKE) --no-print-directory top-final ENGINE_ODB=$(ENGINE)/final.odb
 	@status=0; failed=; \
-	for target in signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl; do \
+	for target in signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl handoff; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL in$$failed"; fi; \
 	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := build/handoff
+handoff:
+	HANDOFF=$(HANDOFF) ENGINE_FINAL_DIR=$(dir $(ENGINE_FINAL)) ENGINE_VIEWS=$(ABSTRACT_DIR) \
+	  TOP_FINAL_DIR=$(dir $(TOP_FINAL)) MEMORIES=$(MEMORIES) scripts/handoff.sh
 
 signoff-run-engine:
 	signoff run signoff/pitta_engine.toml --out build/signoff/pitta_engine -j $(CHECK_THREADS)
@@ -64,7 +74,7 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@status=0; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    log=$(CHECKS)/flat_timing/$${mode}_$${corner}.log; \
 	    MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS)/flat_timing $(FLAT_ENV) $(FLAT_STA) > $$log 2>&1 || status=1; \
 	    grep -E "^flat_timing: (PASS|FAIL)" $$log || { echo "flat_timing: FAIL no verdict in $$log"; status=1; }; \
@@ -147,4 +157,11 @@ bad-inputs:
 	$(PYTHON_EXE) tests/cases/tm2/make_tm2_case.py $(CHECKS)/bad/tm2_case.gds; \
 	$(EXPECT_FAIL) tm2-close-strap "FAIL 1 places" $(CHECKS)/bad/tm2.log \
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS)/bad/tm2_case.gds || status=1; \
+	$(EXPECT_FAIL) handoff-missing "handoff: FAIL missing .*absent/final.gds" $(CHECKS)/bad/handoff.log \
+	  env HANDOFF=$(CHECKS)/bad/handoff ENGINE_FINAL_DIR=$(CHECKS)/bad/absent ENGINE_VIEWS=$(CHECKS)/bad/absent \
+	  TOP_FINAL_DIR=$(CHECKS)/bad/absent MEMORIES=$(MEMORIES) scripts/handoff.sh || status=1; \
+	$(EXPECT_FAIL) handoff-views-missing "handoff_views: FAIL missing input" $(CHECKS)/bad/handoff_views.log \
+	  env LEVEL=pitta_idd WRITE=sdc MODE=func NETLIST=$(CHECKS)/bad/absent.v SPEF=$(CHECKS)/bad/absent_%.spef \
+	  ENGINE_VIEWS=$(CHECKS)/bad/absent OUT=$(CHECKS)/bad/handoff_views/absent.sdc \
+	  sta -no_splash -no_init -exit scripts/handoff_views.tcl || status=1; \
 	exit $$status

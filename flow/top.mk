@@ -28,6 +28,8 @@ TOP_PIN_SPAN_UM := 800
 TOP_PLACE_DENSITY := 0.75
 
 ENGINE_VIEWS := $(ABSTRACT_DIR)/pitta_engine.lef $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/pitta_engine_$(corner).lib)
+# copies for the top's tree stage, with the mean register arrival as max_clock_tree_path
+ENGINE_TREE_VIEWS := $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/tree/pitta_engine_$(corner).lib)
 
 TOP_ENV := FLOW_DIR=$(TOP_FLOW) RESULT_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports ABSTRACT_DIR=$(ABSTRACT_DIR) \
   CLOCK_PERIOD_PS=$(TOP_CLOCK_PERIOD_PS) SPINE_UM=$(TOP_SPINE_UM) ROW_CHANNEL_UM=$(TOP_ROW_CHANNEL_UM) \
@@ -39,7 +41,7 @@ TOP_STAGE_DEPS := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE
 .PHONY: engine-abstract top-synth top-floorplan top-scan top-pdn top-global-place top-detail-place top-place \
   top-image early-top top-clean top-cts top-global-route top-detail-route top-fill top-eco top-final top-gds top-tm2 top-signoff
 
-engine-abstract: $(ENGINE_VIEWS)
+engine-abstract: $(ENGINE_VIEWS) $(ENGINE_TREE_VIEWS)
 
 # The build folder outlives checkouts, so every stage below reruns on the
 # content of its inputs (flow/common/stamp.sh), never on their dates.
@@ -61,7 +63,13 @@ $(ABSTRACT_DIR)/pitta_engine.lef: $(VIEW_STAMPS)/lef
 # one session a corner, because a session with several corners loaded writes the slow clock-to-output into every view
 $(ABSTRACT_DIR)/pitta_engine_%.lib: $(VIEW_STAMPS)/lib_%
 	mkdir -p $(ABSTRACT_DIR)
-	ENGINE_ODB=$(ENGINE_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) MEMORIES=$(MEMORIES) CORNER=$* $(TOP_OPENROAD) $(TOP_FLOW)/engine_model.tcl > $(ABSTRACT_DIR)/engine_model_$*.log 2>&1
+	ENGINE_ODB=$(ENGINE_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) MEMORIES=$(MEMORIES) CORNER=$* $(TOP_OPENROAD) $(TOP_FLOW)/engine_model.tcl > $(ABSTRACT_DIR)/engine_model_$*.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_DIR)/engine_model_$*.log; rm -f $@; exit 1; }
+	@grep -h "^engine_model:" $(ABSTRACT_DIR)/engine_model_$*.log
+
+# written by the same session as the model
+$(ABSTRACT_DIR)/tree/pitta_engine_%.lib: $(ABSTRACT_DIR)/pitta_engine_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -110,7 +118,7 @@ $(TOP_BUILD)/6_detail_place.odb: $(TOP_STAMPS)/6_detail_place
 	INPUT_ODB=$(TOP_BUILD)/5_global_place.odb $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/6_detail_place.tcl > $(TOP_BUILD)/logs/6_detail_place.log 2>&1
 
 # back end
-TOP_BACK_END_DEPS := $(TOP_FLOW)/back_end.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+TOP_BACK_END_DEPS := $(TOP_FLOW)/back_end.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE_VIEWS) $(ENGINE_TREE_VIEWS)
 TOP_RUN = start=$$(date +%s); INPUT_ODB=$(TOP_INPUT_$(basename $(notdir $@))) $(STAGE_ENV) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/$(basename $(notdir $@)).tcl \
   > $(TOP_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }; \
   echo "$(basename $(notdir $@)): $$(($$(date +%s) - start)) s" > $(TOP_BUILD)/reports/$(basename $(notdir $@))_runtime.txt; \
@@ -132,7 +140,7 @@ TOP_INPUT_11_eco_parasitics := $(TOP_BUILD)/10_fill.odb
 TOP_INPUT_11_eco := $(TOP_BUILD)/10_fill.odb
 TOP_INPUT_12_final := $(TOP_BUILD)/11_eco.odb
 
-$(TOP_STAMPS)/7_cts: $(TOP_BUILD)/6_detail_place.odb FORCE
+$(TOP_STAMPS)/7_cts: $(TOP_BUILD)/6_detail_place.odb $(ENGINE_TREE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/7_cts.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/8_global_route: $(TOP_BUILD)/7_cts.odb FORCE

@@ -14,8 +14,11 @@ proc setting {name default} {
 
 set mode [setting MODE func]
 set corner [setting CORNER slow]
-# setup at slow, hold at both corners
-set checks [dict get {slow {max min} fast min} $corner]
+# setup at slow and typical, hold at every corner
+if {![dict exists {slow 1 typ 1 fast 1} $corner]} {
+  finish FAIL "unknown corner $corner"
+}
+set checks [dict get {slow {max min} typ {max min} fast min} $corner]
 set top_netlist [setting TOP_NETLIST $root/build/pitta_idd/final.v]
 set engine_netlist [setting ENGINE_NETLIST $root/build/pitta_engine/final.v]
 set top_spef [string map [list % $corner] [setting TOP_SPEF $root/build/pitta_idd/final_%.spef]]
@@ -23,8 +26,8 @@ set engine_spef [string map [list % $corner] [setting ENGINE_SPEF $root/build/pi
 set sdc $root/constraints/pitta_idd/$mode.sdc
 set platform_lib [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries [list $platform_lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].lib \
+set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+set libraries [list $platform_lib/sg13g2_stdcell_[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].lib \
   $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner_suffix.lib \
   $sram_lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$corner_suffix.lib]
 puts "flat_timing: mode $mode, corner $corner"

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/back_end.tcl
-load_stage $::env(INPUT_ODB) 0
+# the engines' models with their mean register arrival as the insertion that the builder balances
+load_stage $::env(INPUT_ODB) 0 tree
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -47,11 +47,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
-proc load_stage {odb {tree_built 1}} {
+# The tree stage reads the engines' models from tree/, whose copies differ
+# only in max_clock_tree_path (flow/top/engine_model.tcl).
+proc load_stage {odb {tree_built 1} {views .}} {
   define_corners {*}$::corners
   foreach corner $::corners {
     read_liberty -corner $corner [dict get $::cell_lib $corner]
-    read_liberty -corner $corner $::env(ABSTRACT_DIR)/pitta_engine_$corner.lib
+    read_liberty -corner $corner [file join $::env(ABSTRACT_DIR) $views pitta_engine_$corner.lib]
   }
   read_db $odb
   source $::platform/setRC.tcl
@@ -114,6 +116,14 @@ proc insertion_of {corner} {
     }
     dict set insertion $kind [expr {[tcl::mathop::+ {*}[dict get $insertion $kind]] / 2.0}]
   }
+  # the mean register arrival, from the tree stage's copy of the model
+  set channel [open $::env(ABSTRACT_DIR)/tree/pitta_engine_$corner.lib r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $text -> mean]} {
+    error "no max_clock_tree_path in tree/pitta_engine_$corner.lib"
+  }
+  dict set insertion mean $mean
   return $insertion
 }
 
@@ -139,7 +149,7 @@ proc clock_figures {stage} {
       set pin [get_pins [get_full_name $engine]/clk]
       set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
       set arrival [expr {[dict get $found clk $corner] * 1e9}]
-      set internal [expr {$arrival + ([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
+      set internal [expr {$arrival + [dict get $insertion mean]}]
       lappend lines [format "%s: %s %s clk pin %.3f ns, insertion %.3f to %.3f ns, registers %.3f ns mean, %+.3f ns from the band" \
         $stage $corner [get_full_name $engine] $arrival [dict get $insertion min] [dict get $insertion max] \
         $internal [expr {$internal - $mean}]]

@@ -63,3 +63,43 @@ if {[llength [get_cells -quiet clkbuf_*]] == 0} {
   }
   close $channel
 }
+
+# The top's tree builder balances an engine's clock pin to the max_clock_tree_path of its model, which is
+# the engine's latest register, and the top's registers were then clocked 0.4 to 0.6 ns after the engine's
+# mean register at the slow corner. A flat view counts the port budgets from the mean over both levels, so
+# the ports' first registers missed hold there. The copy of the model that only the top's tree stage reads
+# carries the engine's mean register arrival from its clock port in max_clock_tree_path instead; its arcs
+# are those of the model.
+if {[llength [get_cells -quiet clkbuf_*]] == 0} {
+  set mean 0.0
+} else {
+  set mean [mean_clock_arrival clk]
+}
+set channel [open $model r]
+set lines [split [read $channel] "\n"]
+close $channel
+file mkdir $::env(ABSTRACT_DIR)/tree
+set channel [open $::env(ABSTRACT_DIR)/tree/pitta_engine_$corner.lib w]
+set replaced 0
+set insertion 0
+set copy {}
+foreach line $lines {
+  if {[regexp {^  comment *: "";$} $line]} {
+    set line "  comment : \"the top's tree stage only: max_clock_tree_path is the mean register arrival\";"
+  } elseif {[string match "*max_clock_tree_path;*" $line]} {
+    set insertion 6
+  } elseif {$insertion > 0} {
+    if {[regsub {values\("[^"]*"\)} $line [format {values("%.5f")} $mean] line]} {
+      incr replaced
+    }
+    incr insertion -1
+  }
+  lappend copy $line
+}
+puts -nonewline $channel [join $copy "\n"]
+close $channel
+if {$replaced != 2} {
+  error "engine_model: $replaced max_clock_tree_path values replaced in the tree stage's copy, not 2"
+}
+puts [format "engine_model: %s mean register clock arrival %.3f ns, written as max_clock_tree_path of tree/pitta_engine_%s.lib" \
+  $corner $mean $corner]
