@@ -22,7 +22,7 @@ EXPECT_FAIL := scripts/expect_fail
 
 .PHONY: signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
-  check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs
+  check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs antenna-strict
 
 # whole runs of both levels, then the project's own checks
 # The engine is built to its GDS and views first, and the top in a make of its own, which then finds the
@@ -43,16 +43,18 @@ handoff:
 	HANDOFF=$(HANDOFF) ENGINE_FINAL_DIR=$(dir $(ENGINE_FINAL)) ENGINE_VIEWS=$(ABSTRACT_DIR) \
 	  TOP_FINAL_DIR=$(dir $(TOP_FINAL)) MEMORIES=$(MEMORIES) scripts/handoff.sh
 
+# RECORD=--record writes the runs' figures to runs/signoff.csv
+RECORD ?=
 signoff-run-engine:
-	signoff run signoff/pitta_engine.toml --out build/signoff/pitta_engine -j $(CHECK_THREADS)
+	signoff run signoff/pitta_engine.toml --out build/signoff/pitta_engine -j $(CHECK_THREADS) $(RECORD)
 
 signoff-run-top:
-	signoff run signoff/pitta_idd.toml --out build/signoff/pitta_idd -j $(CHECK_THREADS)
+	signoff run signoff/pitta_idd.toml --out build/signoff/pitta_idd -j $(CHECK_THREADS) $(RECORD)
 
 own-checks-netlist:
 	@status=0; failed=; \
 	for target in flat-timing flat-timing-tight scan-shift four-state-engine four-state-netlist turnaround-engine \
-	  turnaround-netlist utilization tm2-spacing check-withdrawn-all; do \
+	  turnaround-netlist utilization tm2-spacing antenna-strict check-withdrawn-all; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks-netlist: PASS"; else echo "own-checks-netlist: FAIL in$$failed"; fi; \
@@ -122,6 +124,14 @@ utilization:
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP_GDS) pitta_idd
 
+# the kit's antenna deck made stricter, on both GDS (the top's holds the engines)
+ENGINE_GDS ?= $(dir $(ENGINE_FINAL))final.gds
+antenna-strict:
+	@status=0; \
+	scripts/antenna_strict.sh $(ENGINE_GDS) pitta_engine $(CHECKS)/antenna/pitta_engine $(CHECK_THREADS) || status=1; \
+	scripts/antenna_strict.sh $(TOP_GDS) pitta_idd $(CHECKS)/antenna/pitta_idd $(CHECK_THREADS) || status=1; \
+	exit $$status
+
 # The top writes its scan netlist only as a database. It is read as it stands, with no prerequisite, so that
 # this check never starts the top's flow.
 check-withdrawn-all:
@@ -157,6 +167,9 @@ bad-inputs:
 	$(PYTHON_EXE) tests/cases/tm2/make_tm2_case.py $(CHECKS)/bad/tm2_case.gds; \
 	$(EXPECT_FAIL) tm2-close-strap "FAIL 1 places" $(CHECKS)/bad/tm2.log \
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS)/bad/tm2_case.gds || status=1; \
+	$(PYTHON_EXE) tests/cases/antenna/make_antenna_case.py $(CHECKS)/bad/antenna_case.gds; \
+	$(EXPECT_FAIL) antenna-long-metal1 "FAIL 7 markers over 220" $(CHECKS)/bad/antenna.log \
+	  scripts/antenna_strict.sh $(CHECKS)/bad/antenna_case.gds antenna_case $(CHECKS)/bad/antenna 1 || status=1; \
 	$(EXPECT_FAIL) handoff-missing "handoff: FAIL missing .*absent/final.gds" $(CHECKS)/bad/handoff.log \
 	  env HANDOFF=$(CHECKS)/bad/handoff ENGINE_FINAL_DIR=$(CHECKS)/bad/absent ENGINE_VIEWS=$(CHECKS)/bad/absent \
 	  TOP_FINAL_DIR=$(CHECKS)/bad/absent MEMORIES=$(MEMORIES) scripts/handoff.sh || status=1; \

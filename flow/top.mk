@@ -157,7 +157,7 @@ $(TOP_STAMPS)/11_eco_parasitics: $(TOP_BUILD)/10_fill.odb FORCE
 
 $(TOP_STAMPS)/11_eco: $(TOP_BUILD)/11_eco_parasitics.done FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/10_fill.odb $(foreach corner,slow typ fast,$(TOP_BUILD)/11_eco_parasitics_$(corner).spef) \
-	  $(TOP_FLOW)/11_eco.tcl $(TOP_FLOW)/eco.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+	  $(TOP_FLOW)/11_eco.tcl flow/common/eco.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS) ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 
 $(TOP_STAMPS)/12_final: $(TOP_BUILD)/11_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/12_final.tcl flow/engine/extraction.tcl $(TOP_BACK_END_DEPS) $(TOP_SETTINGS)

@@ -16,29 +16,9 @@ foreach corner $corners {
     [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
 }
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
 # placement and connectivity before the repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+source $::env(FLOW_DIR)/common/eco.tcl
+set snapshot [eco_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
@@ -140,54 +120,11 @@ foreach net $input_nets {
 }
 
 # Cells that the repair left alone are locked, so that only new and resized
-# cells move in legalization and the routing around them stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed or moved are routed again
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set pins [net_pins $net]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  if {!$changed} {
-    foreach pin $pins {
-      if {[dict exists $moved [lindex [split $pin /] 0]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-puts "12_eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again"
+# cells move in legalization and the routing around them stays valid, and
+# nets whose pins changed or moved are routed again.
+eco_legalize $block $snapshot detailed_placement
+lassign [eco_release_wires $block $snapshot] changed_cells rerouted
+puts "12_eco: $changed_cells cells new, resized or moved, $rerouted nets routed again"
 global_route -end_incremental
 global_connect
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/back_end.tcl
-source $::env(FLOW_DIR)/eco.tcl
+source flow/common/eco.tcl
 load_stage $::env(INPUT_ODB)
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# procedures of a repair round on a routed database
+# procedures of a repair round on a routed database, at both levels
 
 proc eco_cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
