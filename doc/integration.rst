@@ -11,7 +11,15 @@ floorplan in the Pitta-IDD specification.
 Views
 -----
 
-The Makefile builds every view from the routed top-level database.
+``make handoff`` (the last step of ``make signoff``) collects every view
+of both levels under ``build/handoff``, with a ``MANIFEST`` of their
+SHA-256 sums, and ``scripts/handoff.sh`` fails on any view it cannot find
+or write. The top's LEF is written from its final database, its Liberty
+models from its final netlist and SPEF in one OpenSTA session a corner,
+and the SDC of each mode by ``write_sdc`` after the constraints are read
+on the extracted layout, so that every port budget's reference register is
+resolved. The engine's LEF and Liberty models are the views that the top
+was built with.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +38,8 @@ The Makefile builds every view from the routed top-level database.
    * - SPEF
      - extracted parasitics of the top level
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes at the block's
-       boundary
+     - constraints of the ``func`` and ``shift`` modes, each port budget
+       against the clock of a named register near the mean clock arrival
 
 The netlist and the GDS reference the SRAM macros
 RM_IHPSG13_2P_512x32_c2_bm_bist and RM_IHPSG13_2P_512x16_c2_bm_bist of the

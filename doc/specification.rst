@@ -606,8 +606,11 @@ Clock trees and SRAM timing
 
 Each engine builds its own ``clk`` tree from the pin in the middle of its
 spine edge. The top's ``clk`` tree drives the four engine clock pins and the
-registers of both bands, balanced to the insertion delay that each engine's
-timing model gives. Below the port the top's sinks are split into three
+registers of both bands, balanced so that the bands' registers are clocked
+with the engines' mean register, whose arrival from the engine's clock pin
+the model stage writes for each corner. The port budgets count from the
+mean clock arrival, so the top's own timing and a flat reading of both
+levels then count them from nearly the same time. Below the port the top's sinks are split into three
 branches, one in each band and one for the spine's pipeline registers, each
 rooted in its own area, so that only the trunk climbs the spine.
 ``reg_clk`` reaches only the register port in the north band.

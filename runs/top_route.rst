@@ -74,7 +74,8 @@ by an ``sg13g2_buf_4`` in its own area: the south band (81 sinks), the
 spine's pipeline registers (25) and the north band (674, among them the
 128 row clock gates of the decision buffers). Only the trunk and the
 spine's branch climb the spine. The builder balances the four engine clock
-pins, by the insertion of the engine's timing model, against the three
+pins, by the insertion that the tree stage's copy of the engine's timing
+model gives (the engine's mean register, see below), against the three
 branches, mostly with chains of ``sg13g2_buf_16`` ahead of the branch
 roots. The root of the south band's register tree came out with 16 loads,
 above the fanout limit of 8, so ``7_cts`` splits any clock net with more
@@ -238,6 +239,64 @@ engines' registers, which the tree clocks 0.19 to 0.54 ns ahead of the bands.
 A trial with a hold margin of 0.15 ns on the engine of the closure run put
 2,758 hold cells into the north band in ``7_cts`` and left the collector's
 read at -2.121 ns, so the margin stays at 0.05 ns.
+
+Tree balanced to the engines' mean register
+-------------------------------------------
+
+Flat timing of the final top of commit f0bcccc failed hold from input
+ports to their first registers (-0.312 ns at slow, ``runs/own_checks.rst``).
+The port budgets count from the mean clock arrival at the registers: in the
+top's own timing that mean covers the top's registers, in the flat view the
+engines' 19,800 registers as well, and the tree had clocked those 0.79 to
+0.82 ns (slow) and 0.32 to 0.33 ns (fast) ahead of the bands. TritonCTS balances a macro's clock pin
+to the ``max_clock_tree_path`` of its Liberty model (the mean of the rise
+and fall values), which is the engine's latest register, whereas the
+engine's mean register comes 0.763 ns earlier at slow (3.350 against 4.113
+ns from its clock port) and 0.432 ns earlier at fast (1.442 against 1.874
+ns).
+
+The model stage (``flow/top/engine_model.tcl``) now measures the mean
+register arrival from the engine's clock port at its corner, with the
+sign-off's ``mean_clock_arrival``, and writes a copy of the model under
+``abstract/tree/`` whose ``max_clock_tree_path`` carries that mean. Only
+the tree stage ``7_cts`` reads the copies. Their arcs are the model's, so
+the repair in that stage times the same paths as before, and every later
+stage and both sign-off runs read the models themselves. The trial in
+``build/pitta_idd_mean`` (flow of commit 867ff6e, against the engine of
+3fbb9cc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow: band mean, engines' mean from it
+     - Fast: band mean, engines' mean from it
+   * - ``7_cts`` before, ``build/pitta_idd``
+     - 5.450 ns, -0.642 to -0.635 ns
+     - 2.600 ns, -0.334 to -0.330 ns
+   * - ``12_final`` before, ``build/pitta_idd``
+     - 5.495 ns, -0.819 to -0.794 ns
+     - 2.325 ns, -0.327 to -0.321 ns
+   * - ``7_cts``, ``build/pitta_idd_mean``
+     - 4.679 ns, +0.129 to +0.137 ns
+     - 2.257 ns, +0.009 to +0.013 ns
+   * - ``12_final``, ``build/pitta_idd_mean``
+     - 4.745 ns, -0.035 to -0.014 ns
+     - 1.966 ns, +0.024 to +0.029 ns
+
+The engines' mean is each clock pin's arrival plus the engine's mean
+register arrival from its pin. The stage reports of ``build/pitta_idd``
+added the middle of the model's earliest and latest register instead
+(3.553 ns at slow), and so showed the offset 0.2 ns too small at slow; the
+``before`` rows above take the pin arrivals from those reports and add the
+measured mean. The builder put in 95 delay buffers instead of 118. The whole sign-off run of
+the trial (``signoff run signoff/pitta_idd.toml -D
+top_build=build/pitta_idd_mean -D engine_build=build/pitta_engine_final
+--out build/signoff-top-mean``) ended with ``SIGNOFF PASS pitta_idd: 31
+passed``, setup +0.145 ns at slow (``sym_data[12]`` into the dispatcher)
+and hold +0.041 ns at fast, and flat timing of the trial passed at every
+corner and mode (setup +0.139 ns at slow, hold +0.027 ns at fast,
+``build/checks_mean``).
 
 Whole sign-off run
 ------------------

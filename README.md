@@ -85,7 +85,9 @@ OpenROAD flow platform in `$FLOW_HOME`.
 | `make top-place` | top from synthesis to detailed placement with the engine's abstract |
 | `make engine-final engine-signoff` | engine from its placement to the routed database, GDS, abstract, Liberty per corner and SPEF, then its whole sign-off run |
 | `make top-final top-signoff` | top from its placement to the routed database, GDS with the engines merged, netlist and SPEF, then its whole sign-off run |
-| `make signoff` | whole sign-off runs of both levels and every own check |
+| `make signoff` | from a clean checkout: the engine to its GDS and views, then the top against them, the whole sign-off runs of both levels, every own check, and the hand-off views; `RECORD=--record` writes the sign-off figures to `runs/signoff.csv` |
+| `make own-checks-netlist` | the own checks on the final netlists, SPEF and GDS: flat timing, scan shift, four-state, turnaround, utilization, TopMetal2 spacing, the strict antenna deck, withdrawn shapes |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels under `build/handoff`, with a manifest |
 | `make -f tb/sim.mk bench-run` | the bench's runs, built as the sign-off bench check builds them |
 
 `build/` holds every generated file and is not part of the repository.
