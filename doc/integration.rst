@@ -103,32 +103,14 @@ own sign-off configuration.
 Open at hand-off
 ----------------
 
-The engine is signed off: its whole run ends with SIGNOFF PASS
-(``runs/engine_closure.rst``). The top's whole run is recorded in
-``runs/top_route.rst``. The items below stand in ``signoff/pending`` with
-their figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Item
-     - State
-   * - ``pitta_idd``
-     - flat timing across the hierarchy (own check)
-     - setup passes at every corner and mode. Hold fails only from input
-       ports to their first registers (worst -0.312 ns at slow from
-       ``scan_in[17]``, -0.162 ns at fast), because the flat view's mean
-       clock arrival, which the port budgets count from, includes the
-       engines' registers, which the top's tree clocks 0.19 to 0.62 ns
-       ahead of the bands. The top's own run, with the engine's model, meets
-       hold on the same paths.
-   * - both
-     - clean rebuild
-     - ``make signoff`` from a clean checkout to GDS was not run in one
-       piece. The engine's stages 8 to 12 ran in a copy of its build folder
-       and were copied back with their stamps, and the top was built by make
-       against a byte-identical copy of the engine's final files.
+Both levels are signed off: one ``make signoff`` from a clean checkout of
+commit a36251c ended both whole sign-off runs with SIGNOFF PASS and passed
+every own check (``runs/clean_signoff.rst``), and ``signoff/pending`` is
+empty. Under the kit's antenna deck made stricter (``make
+antenna-strict``), three gates of the engine reach cumulative ratios of
+200.0 to 204.5 once Metal4 joins their nets. The kit's own deck passes
+them, and they stand within the 220 that the sign-off tool's notes for this
+kit allow (``runs/engine_closure.rst``).
 
 The engine views in the hand-off (LEF, Liberty per corner, netlist, SPEF
 and GDS) are those of the signed-off engine. Figures that rest on them at

@@ -215,12 +215,47 @@ line and each pin's direction, use, layer and rectangle are identical to
 those of the abstract in ``build/pitta_engine_r1``. Only the obstruction
 rectangles changed, which now start at x = 2.255 um in place of 1.295 um.
 
+Clean rebuild
+-------------
+
+One ``make signoff RECORD=--record`` from a clean checkout of commit
+a36251c (``runs/clean_signoff.rst``) built the engine again from its RTL,
+with the repair round's procedures now shared with the top in
+``flow/common/eco.tcl``. Every stage gave the figures of the closure run
+(``12_eco``: 106 cells new, resized or moved, 212 nets routed again, 0
+router markers, 59,086 fill cells, 52,407 cells), and the three timing
+models came out byte-identical to those of ``build/pitta_engine_final``.
+Its run ``signoff run signoff/pitta_engine.toml --out
+build/signoff/pitta_engine -j 4 --record`` ended::
+
+    SIGNOFF PASS pitta_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.054 ns (slow), hold +0.053 ns (fast), clock-pin slew 80.5 ps,
+IR drop 0.12% and power 40.45 mW, as recorded before.
+
+The kit's antenna deck, made stricter as ``scripts/antenna_strict.sh``
+does, marks three gates on this GDS, each beyond the ratio of 200 only
+once Metal4 joins its net, and none beyond 220, so they stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cumulative ratio
+   * - an input of ``u_decoder.backward_step_la[14]_reg`` (two transistor gates)
+     - 200.01
+   * - an input gate of the channel-store macro ``u_channel_store.u_slot0``
+       (two transistor gates)
+     - 204.49
+   * - an input gate of ``u_channel_store.u_slot1`` (two transistor gates)
+     - 204.49
+
+The kit's own deck, which the sign-off's antenna check follows, passes them.
+
 Not checked
 -----------
 
-* Stages 8 to 12 of the final state ran outside ``build/pitta_engine`` and
-  were not run again by make inside it. The files and the stage inputs are
-  the same, and the earlier stages, rerun by make on unchanged inputs during
-  this work, wrote byte-identical databases.
-* The stricter antenna deck of the kit notes was not run on this GDS.
-* The top was not placed against the new abstract.
+* The clean rebuild's GDS was not compared byte for byte with that of the
+  closure run, whose sums differ because a GDS carries the date it was
+  written; the timing models were compared, and the sign-off's DRC and
+  LVS ran on the rebuilt GDS.

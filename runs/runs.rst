@@ -208,3 +208,21 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router)
      - 594,107
+   * - ``top_route`` trial (``build/pitta_idd_mean``)
+     - 867ff6e
+     - top with its tree balanced to the engines' mean register, routed, repair round, GDS, whole sign-off run and flat timing
+     - +0.145
+     - 0
+     - 0.041 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - 592,706
+   * - ``clean_signoff`` (``make signoff RECORD=--record``, fresh clone)
+     - a36251c
+     - both levels from RTL to GDS, whole sign-off runs (engine and top SIGNOFF PASS), own checks, hand-off views
+     - engine +0.054, top +0.145
+     - 0
+     - engine 0.053 ns, top 0.041 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 776,296, top 592,706

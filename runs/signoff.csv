@@ -18,16 +18,16 @@ pitta_engine,wire_length_um,2.38254e+06
 pitta_idd,bench_cycles,48414
 pitta_idd,bench_frame_cycles,4331
 pitta_idd,bench_frame_interval_cycles,1083
-pitta_idd,cell_area_um2,594107
+pitta_idd,cell_area_um2,592706
 pitta_idd,core_area_um2,8.7821e+06
 pitta_idd,die_area_um2,8.95106e+06
 pitta_idd,excepted_endpoints,11254
 pitta_idd,exceptions,18
-pitta_idd,hold_slack_ns,0.051915
+pitta_idd,hold_slack_ns,0.041252
 pitta_idd,max_delays_ns,98.695
 pitta_idd,period_ns,8.695
-pitta_idd,power_mw,174.031
-pitta_idd,setup_slack_ns,0.001267
+pitta_idd,power_mw,173.544
+pitta_idd,setup_slack_ns,0.14537
 pitta_idd,synth_cells,14902
 pitta_idd,timed_endpoints,30932
-pitta_idd,wire_length_um,1.91114e+06
+pitta_idd,wire_length_um,1.91903e+06

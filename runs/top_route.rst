@@ -301,10 +301,11 @@ corner and mode (setup +0.139 ns at slow, hold +0.027 ns at fast,
 Whole sign-off run
 ------------------
 
-The final top in ``build/pitta_idd`` (flow of commit f0bcccc, against the
-closed engine of commit 3fbb9cc) was judged with ``signoff run
-signoff/pitta_idd.toml --record --out build/signoff-top-record -j 4``, which
-took 35 minutes and ended::
+The final top was built and judged by one ``make signoff RECORD=--record``
+from a clean checkout of commit a36251c (``runs/clean_signoff.rst``). Its
+stages reproduced the trial in ``build/pitta_idd_mean`` figure for figure,
+and its run ``signoff run signoff/pitta_idd.toml --out
+build/signoff/pitta_idd -j 4 --record`` ended::
 
     SIGNOFF PASS pitta_idd: 30 passed; not applicable: frozen, rebuilt, faults, record
 
@@ -312,23 +313,35 @@ took 35 minutes and ended::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - This run
+     - Run of commit f0bcccc (``build/signoff-top-record``)
    * - Setup, slow corner
+     - +0.145 ns
      - +0.001 ns
    * - Hold, fast corner
+     - +0.041 ns
      - +0.052 ns
    * - Clock-pin slew, typical corner
+     - 84.9 ps
      - 82.9 ps
    * - Clock skew, port skew
+     - 0.544 ns, 0.143 ns
      - 0.500 ns, 0.145 ns
    * - Static IR drop
+     - 0.10% (1.19 mV)
      - 0.16%
    * - DRC markers
      - 0 (the engines as black boxes, density not checked)
+     - 0
    * - Power, typical corner, workload
-     - 174.0 mW, of which 161.8 mW in the four engines
+     - 173.5 mW, of which 161.8 mW in the four engines
+     - 174.0 mW
    * - Cells, placed and routed
-     - 22,357 (594,107 um2 of cells)
+     - 22,301 (592,706 um2 of cells)
+     - 22,357 (594,107 um2)
+   * - Nets across the spine at the row channel
+     - 78 (41 on Metal2, 38 on Metal4 of 83 tracks each)
+     - 81
 
 The figures were written to ``runs/signoff.csv``. The own checks on the same
 netlists are recorded in ``runs/own_checks.rst``.
