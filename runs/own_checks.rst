@@ -4,8 +4,8 @@ Own sign-off checks
 The sign-off tool makes the standard checks of both levels. The checks
 below are the project's own, for what it does not judge: flat timing across
 the hierarchy, the scan chains, unknown values after reset, the extrinsic
-bank turnaround, utilization, the TopMetal2 spacing rule TM2.bR and the
-withdrawn SRAM shape. Each script ends on a line with PASS or FAIL and exits
+bank turnaround, utilization, the TopMetal2 spacing rule TM2.bR, antennas
+under a stricter reading of the kit's deck and the withdrawn SRAM shape. Each script ends on a line with PASS or FAIL and exits
 non-zero on a failure. A missing file, a tool that stops or a report that
 cannot be read is a failure.
 
@@ -17,9 +17,9 @@ cannot be read is a failure.
      - Checks
      - Seen failing on
    * - ``scripts/flat_timing.tcl``
-     - setup at slow and hold at slow and fast, in each mode, one session
-       a mode and corner, on both final netlists with the engine's parasitics read once for
-       every copy
+     - setup at slow and typical and hold at every corner, in each mode,
+       one session a mode and corner, on both final netlists with the
+       engine's parasitics read once for every copy
      - a missing netlist, and a ``clk`` of 4 ns
    * - ``scripts/scan_shift_sim``
      - every chain of each level, traced in the netlist and flushed in
@@ -44,9 +44,19 @@ cannot be read is a failure.
      - TM2.bR in the top's GDS
      - a strap with a line 3 um away over 100 um
        (``tests/cases/tm2/make_tm2_case.py``)
+   * - ``scripts/antenna_strict.sh``
+     - the kit's antenna deck on both GDS, made stricter at run time so
+       that a diode protects a gate only from the layer that joins it on;
+       cumulative metal ratios up to 220 are listed and stand, anything
+       else fails
+     - a gate with 150 um of Metal1 and no diode
+       (``tests/cases/antenna/make_antenna_case.py``)
    * - ``scripts/check_withdrawn.sh``
      - no netlist of either level names the withdrawn 1024x32 shape
      - the existing ``test-withdrawn`` case
+   * - ``scripts/handoff.sh`` and ``scripts/handoff_views.tcl``
+     - collect and write the hand-off views, 22 files with a manifest
+     - missing final files, a missing netlist
 
 No SDC of either level limits clock-path slew (``set_max_transition
 -clock_path`` appears nowhere under ``constraints/``), so there is no own
@@ -55,11 +65,12 @@ slew check at the clock-tree pins.
 Make targets
 ------------
 
-``make signoff`` depends on ``ENGINE_FINAL`` and ``TOP_FINAL``
-(``build/pitta_engine/final.odb`` and ``build/pitta_idd/final.odb`` by
-default), runs ``signoff run`` on both configurations into
-``build/signoff/pitta_engine`` and ``build/signoff/pitta_idd``, and then
-every script. It carries on after a failure and lists the failed targets.
+``make signoff`` builds the engine to its GDS and views, then the top in a
+make of its own against the routed engine, runs ``signoff run`` on both
+configurations into ``build/signoff/pitta_engine`` and
+``build/signoff/pitta_idd`` (with ``RECORD=--record`` the figures go to
+``runs/signoff.csv``), then every script, and last ``make handoff``. It
+carries on after a failure and lists the failed targets.
 ``make own-checks-rtl`` needs only the RTL, takes about two minutes and can
 run in CI. The targets live in ``flow/signoff.mk``.
 
@@ -74,7 +85,7 @@ run in CI. The targets live in ``flow/signoff.mk``.
      - ``flat-timing``, ``flat-timing-tight``, ``scan-shift``,
        ``four-state-engine``, ``four-state-netlist``,
        ``turnaround-engine``, ``turnaround-netlist``, ``utilization``,
-       ``tm2-spacing`` and ``check-withdrawn-all``
+       ``tm2-spacing``, ``antenna-strict`` and ``check-withdrawn-all``
    * - ``bad-inputs``
      - each script once on its bad input, which must fail with the
        expected line (``scripts/expect_fail``)
@@ -285,8 +296,43 @@ never makes such a run. The first demapper pass of a frame reads no priors,
 so its writes are counted apart: in the RTL run 110,592 writes had a read
 in their pass and 36,864 had none, exactly one pass in four.
 
-Final netlists
---------------
+Clean rebuild
+-------------
+
+``make signoff RECORD=--record`` from a clean checkout of commit a36251c
+(``runs/clean_signoff.rst``) ran every check on the netlists, parasitics
+and GDS that it had just built, with the reports in ``build/checks``::
+
+    flat_timing: PASS, in every mode at slow, typical and fast (worst setup +0.139 ns at slow,
+                 worst hold +0.027 ns at fast)
+    expect_fail: flat-timing-tight rejected as expected
+    scan_shift_sim: PASS 4 chains of pitta_engine, 4950 flops
+    scan_shift_sim: PASS 22 chains of pitta_idd, 24829 flops
+    four_state_sim: PASS top_rtl_engine_netlist
+    four_state_sim: PASS netlist
+    turnaround_monitor: PASS top_rtl_engine_netlist, limit 8 cycles
+    turnaround_monitor: PASS netlist, limit 8 cycles
+    utilization: pitta_idd 0.393, 458982 um2 of cells (14902, 5029 scan flops) over 1168198 um2 of core outside the engines
+    tm2_spacing: PASS no TopMetal2 run over 50 um closer than 5 um to a wide line
+    antenna_strict: PASS no marker over 220, 24 markers from 200 to 220 stand (engine GDS)
+    antenna_strict: PASS no marker over 220, 24 markers from 200 to 220 stand (top GDS)
+    check_withdrawn: PASS, no withdrawn shape in 16 netlist(s)
+    own-checks-netlist: PASS
+
+The first line sums up six, one a mode and corner, which
+``runs/clean_signoff.rst`` quotes in full.
+
+Flat timing now reads both levels as the top's own run does: the worst
+setup is +0.139 ns at slow against the top's +0.145 ns, and the worst hold
++0.027 ns at fast against +0.041 ns. The paths that failed before, from
+input ports to their first registers, pass at every corner.
+
+The strict antenna deck marks, in both GDS, only the three engine gates
+listed in ``runs/engine_closure.rst`` (the top's GDS holds the engine's
+cells, where the markers stand); no net of the top's own layout is marked.
+
+Final netlists of commit f0bcccc
+--------------------------------
 
 ``make own-checks-netlist`` ran on the final netlists, parasitics and GDS of
 both levels (engine of commit 3fbb9cc, top of ``build/pitta_idd`` at
@@ -328,13 +374,13 @@ input port to its first register:
 
 The port budgets count from the mean clock arrival at the registers. In the
 flat view that mean includes the engines' 19,800 registers, which the top's
-tree clocks 0.19 ns (fast) to 0.62 ns (slow) ahead of the bands, because the
-tree balances the bands to the latest register of the engine's model rather
-than to its mean. The top's own run, with the engine's model, counts only
-the top's registers and meets hold on the same paths. Balancing the bands to
-the engines' mean register arrival would make both views agree. A hold
-margin of 0.15 ns at the top was tried instead and broke setup
-(``runs/top_route.rst``). The miss stands in ``signoff/pending``.
+tree clocked 0.32 ns (fast) to 0.82 ns (slow) ahead of the bands, because
+the tree balanced the bands to the latest register of the engine's model
+rather than to its mean. The top's own run, with the engine's model, counts
+only the top's registers and met hold on the same paths. A hold margin of
+0.15 ns at the top was tried first and broke setup. The bands are now
+balanced to the engines' mean register (``runs/top_route.rst``), and the
+clean rebuild below passes.
 
 The same checks on the trial top of ``build/top_r3`` with the engine of
 commit db126af (``build/checks_r3``) also failed flat timing inside the
@@ -343,5 +389,6 @@ engines, at -0.112 ns hold, which the engine's closure removed.
 Not checked
 -----------
 
-The TM2.bR script was not compared with the kit's own deck. The kit's
-stricter antenna deck was not run on either GDS.
+The TM2.bR script was not compared with the kit's own deck. The strict
+antenna deck's markers were not drawn over the layout; they were located by
+the cells under their coordinates in the engine's database.
