@@ -22,7 +22,7 @@ EXPECT_FAIL := scripts/expect_fail
 
 .PHONY: signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
-  check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs antenna-strict flat-timing-scan-en-held pictures
+  check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
 
 # whole runs of both levels, then the project's own checks
 # The engine is built to its GDS and views first, and the top in a make of its own, which then finds the
@@ -192,3 +192,15 @@ pictures:
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) flow/common/routed_picture.py $(dir $(ENGINE_FINAL))final.gds pitta_engine $(PICTURE_DIR)/engine_routed.png
 	$(PYTHON_EXE) flow/common/routed_picture.py $(TOP_GDS) pitta_idd $(PICTURE_DIR)/top_routed.png
+
+# The top's power and IR drop with VDD and VSS fed only at both ends of each TopMetal2 strap, as a chip
+# grid that abuts the block's east and west edges feeds it. The feed points are found on the final
+# database, which must have straps that span the die (the engine's has none, and is refused first).
+IR_EDGE := $(CHECKS)/ir_edge_fed
+ir-edge-fed:
+	@$(EXPECT_FAIL) ir-edge-fed-engine "ir_edge_fed: FAIL no TopMetal2 strap of VDD spans the die" $(IR_EDGE)/bad.log \
+	  env TOP_FINAL=$(ENGINE_FINAL) OUT=$(IR_EDGE)/bad/pitta_idd.toml openroad -no_init -exit scripts/ir_edge_fed.tcl
+	@TOP_FINAL=$(TOP_FINAL) OUT=$(IR_EDGE)/pitta_idd.toml openroad -no_init -exit scripts/ir_edge_fed.tcl \
+	  > $(IR_EDGE)/feed.log 2>&1 || { tail -5 $(IR_EDGE)/feed.log; exit 1; }
+	@grep "^ir_edge_fed:" $(IR_EDGE)/feed.log
+	signoff run $(IR_EDGE)/pitta_idd.toml --only power,ir --out $(IR_EDGE)/run -j $(CHECK_THREADS)
