@@ -7,7 +7,10 @@ finding was shown with a failing case and led to a fix in the plan or to a
 written reason for none. A second review of the register port, after the
 specification was drafted, added R2-1 to R2-3. The table keeps the result.
 A row is closed once the run that covers it has passed, and every row
-whose run has not been made says so.
+whose run has not been made says so. The release run of release 1.0
+(``runs/release_1.0.rst``) repeated the whole sign-off runs and the own
+checks that the rows cite, with the same results, and CI passed on the
+release commit.
 
 .. list-table::
    :header-rows: 1

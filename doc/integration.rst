@@ -17,11 +17,13 @@ and the routed database of both levels under ``build/handoff``, with a
 view it cannot find or write. Each view is then read back once by the tool
 that a chip team would use (``scripts/handoff_readback.sh``), and the step
 fails on any view that does not load cleanly. The top's LEF is written
-from its final database, its Liberty models from its final netlist and SPEF in one OpenSTA session a corner,
-and the SDC of each mode by ``write_sdc`` after the constraints are read
-on the extracted layout, so that every port budget's reference register is
-resolved. The engine's LEF and Liberty models are the views that the top
-was built with.
+from its final database, its Liberty models from its final netlist and
+SPEF in one OpenSTA session a corner, and the SDC of each mode by
+``write_sdc`` after the constraints are read on the extracted layout, so
+that every port budget's reference register is resolved. The engine's LEF
+and Liberty models are the views that the top was built with, also written
+one corner a session. The manifest of release 1.0 is given in its run
+record (``runs/release_1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ was built with.
      - OpenROAD, after the kit's technology LEF
    * - Liberty
      - timing model, one for each corner (slow 1.08 V 125 C, typical
-       1.20 V 25 C, fast 1.32 V)
+       1.20 V 25 C, fast 1.32 V -40 C)
      - OpenROAD
    * - Verilog netlist
      - gate-level netlist with scan stitched, engines as instances
@@ -79,26 +81,39 @@ The ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` in
 the top's Liberty run from the earliest to the latest register of the
 block, the engines' registers included, with the clock pin undriven. The
 timing arcs of every port already count the block's insertion, so the
-chip's timing needs nothing more. The port budgets are counted from the
-register nearest the mean clock arrival, which the hand-off SDC names as
-each budget's reference pin, so the chip's tree should balance the pin to
-the middle of the range rather than to its end.
+chip's timing adds only its own tree up to the pin.
 
-.. list-table:: ``clk`` insertion in the top's Liberty (closure run, ``runs/closure_review.rst``)
+.. list-table:: Clock insertion in the top's Liberty (release run, ``runs/release_1.0.rst``)
    :header-rows: 1
 
    * - Corner
-     - ``min_clock_tree_path``
-     - ``max_clock_tree_path``
+     - ``clk`` minimum
+     - ``clk`` maximum
+     - ``reg_clk`` minimum
+     - ``reg_clk`` maximum
    * - slow, 1.08 V, 125 C
      - 3.94 ns
-     - 5.14 ns
+     - 5.13 ns
+     - 0.27 ns
+     - 0.28 ns
    * - typical, 1.20 V, 25 C
      - 2.52 ns
      - 3.36 ns
+     - 0.18 ns
+     - 0.19 ns
    * - fast, 1.32 V, -40 C
      - 1.71 ns
      - 2.36 ns
+     - 0.12 ns
+     - 0.14 ns
+
+The port budgets are counted from the register nearest the mean clock
+arrival (4.77 ns at slow, 2.98 ns at typical and 1.99 ns at fast in the
+release run), which the hand-off SDC names as each budget's reference pin.
+The chip's tree should therefore balance the ``clk`` pin to that mean,
+never to the maximum, which is the latest engine register.
+``reg_clk`` reaches only the register port's ``reg_clk`` side (34 scan
+flops and its synchronizers), and its range is narrow.
 
 ``rst_n`` and ``reg_rst_n`` are active low, may be asserted
 asynchronously and are released through synchronizers inside the block.
@@ -121,8 +136,28 @@ given and derived in the Pitta-IDD interface, section Resets.
 Scan and test modes
 -------------------
 
-Every flop but the synchronizers' is a scan flop, on 22 chains. In
-functional use ``scan_en`` and ``scan_mode`` must be tied or driven low.
+Every flop but the synchronizers' is a scan flop, on 22 chains.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``scan_mode``
+     - input
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - input
+     - shift enable of every scan flop and test enable of every clock gate
+   * - ``scan_in[21:0]``
+     - input
+     - chain inputs, bit 21 on ``reg_clk`` and the others on ``clk``
+   * - ``scan_out[21:0]``
+     - output
+     - chain outputs, each leaving the last flop of its chain
+
+In functional use ``scan_en`` and ``scan_mode`` must be tied or driven low.
 For a test, ``scan_mode`` is raised while the clocks are held, which
 bypasses every reset synchronizer, and both resets are held high. Both
 clocks then run at 50 ns (20 MHz). ``scan_en`` high shifts every chain by
@@ -172,16 +207,45 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. The SRAM
-array supply is joined to ``VDD`` inside the block. The grid uses
-TopMetal1 and TopMetal2 and the signals use Metal2 to Metal5. The chip grid
-connects to the block's TopMetal2 straps, and chip routing over the block
-is limited to what the LEF obstructions leave free. The block's limit of 3%
-static IR drop per rail is shared out as 1.5% to the engines' grids and
-1.5% to the top's. The closure run measured 0.12% in an engine and 0.11% at
-the top (``VSS``, the larger rail, at the workload's power), so the block
-uses 0.23%
-of its 3%. The drop of the chip's grid up to the TopMetal2 straps adds to
-the block's, and is the chip's to budget.
+array supply is joined to ``VDD`` inside the block. Signals use Metal2 to
+Metal5, and the top's grid uses TopMetal1 and TopMetal2 above the engines'
+grids of Metal5 and TopMetal1.
+
+The block's supply pins are its TopMetal2 straps. They run east to west
+over the whole width of the block and end on both edges, 10 um wide, as
+pairs of ``VDD`` and ``VSS`` lines 10 um apart at a pitch of 60 um, 50
+straps of each net. The chip grid joins them on TopMetal2, either by
+straps that abut them at the block's east and west edges or by a ring
+round the block that they reach. The LEF obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, so the chip routes no signal
+and no supply across the block.
+
+The limit of 3% static IR drop per rail is shared out as 1.5% to the
+engines' grids and 1.5% to the top's. The sign-off runs feed each level at
+every supply pin along its whole length, and ``make ir-edge-fed`` runs the
+top's power and IR checks again with the supply fed only at both ends of
+each TopMetal2 strap, as a chip grid that abuts the block's edges feeds it.
+
+.. list-table:: Static IR drop at the workload's power, typical corner (release run, and ``make ir-edge-fed`` on its build)
+   :header-rows: 1
+
+   * - Level, feed
+     - ``VDD``
+     - ``VSS``
+   * - engine, every TopMetal1 pin
+     - 0.09% (1.07 mV)
+     - 0.12% (1.40 mV)
+   * - top, every TopMetal2 strap along its length
+     - 0.10% (1.19 mV)
+     - 0.11% (1.28 mV)
+   * - top, both ends of each TopMetal2 strap
+     - 0.18% (2.12 mV)
+     - 0.18% (2.11 mV)
+
+With the edge feed the two levels together drop 0.29% on ``VSS``, the
+worse rail (0.12% in the engine and 0.18% at the top), which leaves the
+chip about 2.7% of the 3% for its own grid up to the block's edges. The
+chip's drop there adds to the block's.
 
 Registers
 ---------
@@ -205,30 +269,42 @@ own sign-off configuration.
 Open at hand-off
 ----------------
 
-Both levels are signed off: the closure run of commit 37eb94b ended both
-whole sign-off runs with SIGNOFF PASS, including the outline goals, and
-passed every own check (``runs/closure_review.rst``), and
-``signoff/pending`` is empty. The kit's antenna deck made stricter (``make
-antenna-strict``) finds no gate at or over the rule's 200 on either GDS.
-Both levels stay over the architecture's size estimates, and the
-specification plans the measured counts.
+Release 1.0 is signed off at both levels: the release run of commit
+ff4bf72 from a fresh clone ended both whole sign-off runs with SIGNOFF
+PASS, passed every own check and wrote and read back every hand-off view,
+and both levels passed ``signoff run --release`` with nothing open
+(``runs/release_1.0.rst``). ``signoff/pending`` is empty.
+
+Three items stay listed. Both levels are over the architecture's size
+estimates, and the specification plans the measured counts. The engine
+flow's own bound on ``scan_en`` at the functional period, which no
+sign-off mode uses, ends at -0.064 ns in the engine's final flow report.
+The top's repair round has no step that puts diodes at gates near the
+antenna rule, as the engine's has, although the stricter antenna deck
+finds no marker on the top's GDS.
 
 Limits of the views
 -------------------
 
 * The top was built and signed off with the engines as abstracts: their
   LEF for placement, routing and DRC, and their Liberty models for timing.
-  The top's DRC treats the engines as black boxes, and each engine's
+  The top's DRC and LVS treat the engines as black boxes, and each engine's
   layout is checked by its own sign-off run. Figures of the top that rest
   on the engines' models (the engines' part of its timing) are estimates
   of the engines' part. Flat timing, which reads both netlists with their
   SPEF, confirms them at the slow, typical and fast corners in both modes.
-* The power figures (engine 40.46 mW, top 173.5 mW with the engines) come
-  from one simulated workload at the typical corner only, and are
-  estimates for the other corners.
+* The power figures (engine 40.46 mW, top 173.5 mW with the
+  engines) come from one simulated workload at the typical corner, without
+  glitches, and are estimates for the other corners. The IR-drop figures
+  rest on the same power.
 * The Liberty models time the block from its ports. Paths inside the block
   are not in them, and a chip that changes ``clk`` or the port drivers and
   loads of the interface's budgets must time the block from its netlist and
   SPEF.
 * The engine views in the hand-off (LEF, Liberty per corner, netlist, SPEF
   and GDS) are those that the top was built and signed off with.
+* The sign-off DRC of both levels does not check metal and active density,
+  and under ``--release`` it leaves out the kit's extra rules for designs
+  of over 10,000 cells. The chip's fill and its full deck must cover the
+  block. The SRAM macros are the kit's, and their insides are not checked
+  by DRC or LVS here.

@@ -235,3 +235,12 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 776,404, top 592,418
+   * - ``release_1.0`` (release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
+     - ff4bf72
+     - both levels from RTL to GDS, whole sign-off runs and ``--release`` runs (all four SIGNOFF PASS), own checks, hand-off views read back
+     - engine +0.072, top +0.095
+     - 0
+     - engine 0.045 ns, top 0.049 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 776,404, top 592,418
