@@ -2,9 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ff4bf72, the design as it stood after the closure
-review, tagged ``release-1.0``. It was cloned afresh beside the working
-checkout, so that the locked limits are compared, and built into an empty
-build folder with::
+review. It was cloned afresh and built into an empty build folder with::
 
     make signoff RECORD=--record
 

@@ -56,11 +56,11 @@ flat-timing rows read both netlists with their parasitics.
 
 ## Release 1.0
 
-Release 1.0 is commit ff4bf72, tagged `release-1.0`. The release run built
-that commit from a fresh clone into an empty build folder, at the flow's
-pinned four threads, and signed off both levels:
+Release 1.0 is commit ff4bf72. The release run built that commit from a
+fresh clone into an empty build folder, at the flow's pinned four threads,
+and signed off both levels:
 
-    git clone <repository> pitta-idd && cd pitta-idd && git checkout release-1.0
+    git clone <repository> pitta-idd && cd pitta-idd && git checkout ff4bf72
     make signoff RECORD=--record
     signoff run signoff/pitta_engine.toml --release --out build/release_signoff/pitta_engine -j 4
     signoff run signoff/pitta_idd.toml --release --out build/release_signoff/pitta_idd -j 4
