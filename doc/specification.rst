@@ -46,6 +46,8 @@ and runs at 115 MHz (period 8.695 ns).
    shortest allowed window gives the engine nearest to its first size
    estimate, as the size record of the first synthesis shows. The frame
    time is then 4,331 cycles and the block frame interval 1,083 cycles.
+   The collector's decision lanes (see Collector) rely on a window of at
+   most 16, so a longer window would need another buffer organization.
 
 Code
 ----
@@ -439,12 +441,23 @@ meanwhile. Fill words are sent one a cycle, with ``sym_ready`` low.
 Collector
 ~~~~~~~~~
 
-The collector holds a 512 x 2-bit decision buffer for each engine, written
-at ``dec_step``. It delivers frames in the order in which they were
-dispatched, 32 words each, in the word format given in the Pitta-IDD
-interface, section Decoded output. The buffer of an engine is free, and its
-``dec_ready`` high, from reset and from the transfer of the frame's word 31
-until that engine's next ``dec_done``.
+The collector holds a 512 x 2-bit decision buffer for each engine. It
+delivers frames in the order in which they were dispatched, 32 words each,
+in the word format given in the Pitta-IDD interface, section Decoded output.
+The buffer of an engine is free, and its ``dec_ready`` high, from reset and
+from the transfer of the frame's word 31 until that engine's next
+``dec_done``.
+
+Each buffer is built as 16 lanes of 32 entries. Lane *k* holds the decisions
+of steps *k*, 16 + *k*, ..., 496 + *k*, and each lane is a shift register
+with its own clock gate. A decision shifts into the lane given by
+``dec_step[3:0]``, and a word is taken from the heads of all 16 lanes, which
+then shift together. The lanes need no write address, hold multiplexer or
+read multiplexer, because the decoder delivers each lane in ascending step
+order: two steps of one lane are 16 apart, more than a window, and windows
+come in ascending order (see Decoder timing). This holds for any
+``WINDOW`` up to 16. A buffer is never written while it is read, since the
+engine's last pass waits for ``dec_ready``.
 
 Register port
 ~~~~~~~~~~~~~
@@ -506,9 +519,9 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper.
 ``scan_en`` drives the test enable of every gate, so that every flop is
 clocked while the chains shift. Every unit that idles for a whole pass has
 a gate of its own: the demapper is stopped during decoder passes and the
-decoder during demapper passes. The decoder's window buffers and the
-collector's decision buffers are gated by row, so that only the row being
-written is clocked.
+decoder during demapper passes. The decoder's window buffers are gated by row,
+so that only the row being written is clocked, and the collector's decision
+buffers by lane.
 
 Synchronizers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

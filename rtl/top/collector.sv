@@ -20,7 +20,7 @@ module collector (
 );
 
   logic [3:0]       capture_valid;
-  logic [3:0][8:0]  capture_step;
+  logic [3:0][3:0]  capture_lane;
   logic [3:0][1:0]  capture_bits;
   logic [3:0]       capture_done;
   logic [3:0][31:0] buffer_word;
@@ -49,12 +49,14 @@ module collector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= '0;
-      capture_step  <= '0;
+      capture_lane  <= '0;
       capture_bits  <= '0;
       capture_done  <= '0;
     end else begin
       capture_valid <= dec_valid;
-      capture_step  <= dec_step;
+      for (int e = 0; e < 4; e++) begin
+        capture_lane[e] <= dec_step[e][3:0];
+      end
       capture_bits  <= dec_bits;
       capture_done  <= dec_done;
     end
@@ -66,9 +68,9 @@ module collector (
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .write_valid (capture_valid[e]),
-      .write_step  (capture_step[e]),
+      .write_lane  (capture_lane[e]),
       .write_bits  (capture_bits[e]),
-      .read_row    (read_row),
+      .read_next   (issue && read_engine == 2'(e)),
       .read_word   (buffer_word[e])
     );
 

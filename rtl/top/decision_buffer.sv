@@ -3,41 +3,38 @@ module decision_buffer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write_valid,
-  input  logic [8:0]  write_step,
+  input  logic [3:0]  write_lane,
   input  logic [1:0]  write_bits,
-  input  logic [4:0]  read_row,
+  input  logic        read_next,
   output logic [31:0] read_word
 );
 
-  logic [31:0][31:0] rows;
+  // Lane k holds the decisions of steps k, 16 + k, ..., 496 + k as a shift
+  // register, with the oldest entry at its head. This relies on the engine's
+  // decision order: two steps of one lane are further apart than a window,
+  // so each lane is written in ascending step order. A write shifts one lane,
+  // and taking a word shifts all sixteen, which needs neither a hold mux nor
+  // a read mux.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic             lane_clk;
+    logic [31:0][1:0] entries;
 
-  // one gated clock per row of 16 steps
-  for (genvar row = 0; row < 32; row++) begin : g_row
-    logic        row_clk;
-    logic [31:0] row_bits;
-
-    clock_gate u_row_gate (
+    clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (write_valid && write_step[8:4] == 5'(row)),
+      .enable      (read_next || (write_valid && write_lane == 4'(lane))),
       .test_enable (scan_en),
-      .gated_clk   (row_clk)
+      .gated_clk   (lane_clk)
     );
 
-    always_ff @(posedge row_clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
-        row_bits <= '0;
+        entries <= '0;
       end else begin
-        for (int pair = 0; pair < 16; pair++) begin
-          if (write_step[3:0] == 4'(pair)) begin
-            row_bits[2*pair +: 2] <= write_bits;
-          end
-        end
+        entries <= {write_bits, entries[31:1]};
       end
     end
 
-    assign rows[row] = row_bits;
+    assign read_word[2*lane +: 2] = entries[0];
   end
-
-  assign read_word = rows[read_row];
 
 endmodule
