@@ -29,7 +29,7 @@ CHECK_LOG := flow/common/check_log.sh
 
 .PHONY: all release engine-synth engine-floorplan engine-scan engine-pdn engine-global-place \
   engine-detail-place engine-congestion engine-picture check-withdrawn check-floorplan \
-  test-withdrawn test-floorplan ci ci-engine-place early-engine engine-clean FORCE \
+  test-withdrawn test-floorplan ci ci-engine-place unit-cells loop-slack early-engine engine-clean FORCE \
   engine-scan-stitch engine-cts engine-global-route engine-detail-route engine-fill engine-final \
   engine-eco engine-gds engine-views engine-signoff engine-congestion-map
 
@@ -213,6 +213,36 @@ test-floorplan: $(MEMORIES)
 	    && grep -q "check_floorplan: FAIL u_channel_store.u_slot0 is in R180" $(BUILD)/test_floorplan.log; then \
 	    echo "test-floorplan: rejected as expected"; \
 	  else echo "test-floorplan: FAIL, exit $$status without the expected findings"; exit 1; fi
+
+# cells by unit: each level synthesized with its units kept apart, since the
+# flat netlist that the size check counts has lost their names
+UNITS := $(BUILD)/units
+UNIT_ABC ?= default
+LIBERTY_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+unit-cells: $(MEMORIES)
+	@mkdir -p $(UNITS)
+	@for level in pitta_engine pitta_idd; do \
+	  if [ $$level = pitta_engine ]; then files="$(ENGINE_RTL)"; depth=2; \
+	  else files="$(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv))"; depth=1; fi; \
+	  DESIGN=$$level ABC_SCRIPT=$(UNIT_ABC) UNIT_OUTPUT=$(UNITS)/$$level.json MEMORIES=$(MEMORIES) RTL_FILES="$$files" \
+	    yosys -q -l $(UNITS)/$$level.log -c scripts/unit_cells.tcl > /dev/null || { tail -20 $(UNITS)/$$level.log; exit 1; }; \
+	  python3 scripts/unit_cells.py $(UNITS)/$$level.json --liberty $(LIBERTY_SLOW) --depth $$depth > $(UNITS)/$$level.txt || exit 1; \
+	  echo "== $$level ($(UNIT_ABC) mapping)"; cat $(UNITS)/$$level.txt; \
+	done
+
+# slack of the add-compare-select loops: placed with ideal clocks, after the
+# tree, and routed with the extracted slow parasitics
+loop-slack: $(ENGINE)/6_detail_place.odb
+	@for stage in 6_detail_place 8_cts final; do \
+	  test -f $(ENGINE)/$$stage.odb || continue; \
+	  tree=1; spef=; \
+	  if [ $$stage = 6_detail_place ]; then tree=0; fi; \
+	  if [ $$stage = final ]; then spef=$(ENGINE)/final_slow.spef; fi; \
+	  LOOP_ODB=$(ENGINE)/$$stage.odb LOOP_TREE=$$tree $${spef:+LOOP_SPEF=$$spef} LOOP_REPORT=$(ENGINE)/reports/loops_$$stage.txt \
+	    $(OPENROAD) flow/engine/loop_slack.tcl > $(ENGINE)/loops_$$stage.log 2>&1 || { tail -20 $(ENGINE)/loops_$$stage.log; exit 1; }; \
+	  cat $(ENGINE)/reports/loops_$$stage.txt; \
+	done
 
 ci:
 	scripts/ci.sh

@@ -28,15 +28,11 @@ foreach cell $dont_use_synth {
 dfflibmap -liberty $cell_lib(slow) {*}$dont_use
 opt
 
-# the area script maps for delay on this kit and gives faster logic than the speed script
-set constraints $output_dir/abc.constr
-set channel [open $constraints w]
-puts $channel "set_driving_cell sg13g2_buf_4"
-puts $channel "set_load 6.0"
-close $channel
+# ABC's default script, as at the top. The area script maps for delay here
+# and left 7,660 more cells and 45,831 buffers, while the add-compare-select
+# loops keep their slack through the tree with the default one.
 set period_ps [expr {int($::env(CLOCK_PERIOD) * 1000)}]
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib(slow) \
-  {*}$dont_use -constr $constraints -D $period_ps
+abc -D $period_ps -liberty $cell_lib(slow) {*}$dont_use
 
 setundef -zero
 splitnets
