@@ -10,3 +10,7 @@ source $sdc_folder/crossings.sdc
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_mode]
 # no hold relation for a static input
 set_false_path -hold -from [get_ports scan_mode]
+
+# scan_en is static in func and shifts at 50 ns, so its setup paths get the 20 ns shift budget rather than
+# a core cycle. Hold stays timed, for the shift repair.
+set_max_delay 20.0 -from [get_ports scan_en] -to [get_clocks clk]

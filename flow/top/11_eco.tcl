@@ -11,6 +11,7 @@ read_constraints_after_tree
 puts [stage_timing "11_eco: routed"]
 
 set snapshot [eco_snapshot $block]
+set weak_gates [eco_weak_gates $antenna_margin $report_dir/11_eco_antenna_ratios.rpt]
 remove_fillers
 
 foreach {layer adjustment} $layer_adjustments {
@@ -26,6 +27,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2 -max_buffer_percent 5
 set_dont_use $hold_cells
+
+# diodes at the gates found near the antenna rule before the repair
+set gate_diodes [eco_gate_diodes $block $antenna_diode $weak_gates]
+puts "11_eco: $gate_diodes diodes at gates near the antenna rule"
 
 eco_legalize $block $snapshot {legalize -max_displacement {200 50}}
 lassign [eco_release_wires $block $snapshot] changed_cells released_nets
