@@ -35,9 +35,9 @@ and runs at 115 MHz (period 8.695 ns).
    * - Window length ``WINDOW``
      - 12 to 24, chosen from the first synthesis
    * - Planned size, engine (synthesized cells, buffers and ties aside)
-     - 43,791
+     - 36,131
    * - Planned size, top level's own logic
-     - 14,855
+     - 7,389
 
 .. note::
 
@@ -1020,11 +1020,10 @@ Planned size
 ~~~~~~~~~~~~
 
 The architecture estimated 18,000 instances per engine and 10,000 in the
-top's own logic. The planned sizes are now the counts of the synthesized
+top's own logic. The planned sizes are the counts of the synthesized
 netlists at ``WINDOW = 12``, as the size check counts them (mapped cells,
 synthesis buffers and tie cells aside, the engines counted apart from the
-top). Nothing was added to reach them or removed to approach the
-estimates.
+top). Both levels are synthesized with ABC's default script.
 
 .. list-table::
    :header-rows: 1
@@ -1035,23 +1034,27 @@ estimates.
      - Flops
    * - ``pitta_engine``
      - 18,000
-     - 43,791
+     - 36,131
      - 4,950
    * - ``pitta_idd``, own logic
      - 10,000
-     - 14,855
-     - 5,029
+     - 7,389
+     - 5,009
 
-The engine's excess is in the decoder. Each of its three add-compare-select
-units compares the four candidates of every state in one cycle with six
-parallel modulo comparisons, about 5,000 cells a unit where a two-level
-tournament would take less, and that structure is what lets the loop close
-within one cycle. The window and forward-metric buffers are about 2,400
-flops with their read multiplexers. The top's excess is the collector,
-whose four 512 x 2-bit decision buffers are flops with their write enables
-and word read, about 11,800 cells. The window length moves the engine by
-only 800 to 1,350 cells a step of four (the size record of the first
-synthesis), so no allowed length brings it near the estimate.
+The engine stays above its estimate because of the decoder. Each of its
+three add-compare-select units compares the four candidates of every state
+in one cycle with six parallel modulo comparisons, about 4,800 cells a
+unit. A two-level tournament needs half the comparisons but puts a second
+sign computation and a 13-bit select in series in the loop, which cost the
+forward loop about 1 ns after the clock tree, more than the loop can lose
+to routing. The output unit (about 9,100 cells) forms the 32 branch sums
+and their maxima in a four-stage pipeline, and the window and forward-metric
+buffers are about 2,400 flops with their read multiplexers. The window
+length moves the engine by only 800 to 1,350 cells a step of four (the size
+record of the first synthesis), so no allowed length brings it near the
+estimate. The top's own logic is below its estimate, since the collector's
+decision buffers are shift lanes (see Collector) with no write decode, hold
+multiplexer or read multiplexer.
 
 Spine tracks
 ~~~~~~~~~~~~
