@@ -25,7 +25,10 @@ TOP_NORTH_BAND_UM := 260
 TOP_PIN_SPAN_UM := 800
 
 # placement
-TOP_PLACE_DENSITY := 0.75
+# The north band is about 40% full. At a target of 0.75 the placer packed it
+# into clumps, and legalizing the clock tree there moved cells 35 um on
+# average and up to 707 um, which cost the counter bank 6.9 ns.
+TOP_PLACE_DENSITY := 0.55
 
 ENGINE_VIEWS := $(ABSTRACT_DIR)/pitta_engine.lef $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/pitta_engine_$(corner).lib)
 # copies for the top's tree stage, with the mean register arrival as max_clock_tree_path

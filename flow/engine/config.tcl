@@ -10,7 +10,9 @@ set die_margin_y 11.34
 
 # macro channels and keep-outs
 set macro_channel 40.0
-set macro_halo 4.0
+# With 4 um, the default-script netlist overflowed global routing at the east
+# end of the store channel (41 gcells), where cells sat against the SRAM edges.
+set macro_halo 10.0
 set channel_density 50
 
 # pins
