@@ -5,7 +5,8 @@ The architecture plan was reviewed before any design work, from the
 requirements and the plan alone, by reviewers who had no part in it. Each
 finding was shown with a failing case and led to a fix in the plan or to a
 written reason for none. A second review of the register port, after the
-specification was drafted, added R2-1 to R2-3. The table keeps the result.
+specification was drafted, added R2-1 to R2-3, and the review of the area-recovery plan of release 1.1
+added DR-11 to DR-15. The table keeps the result.
 A row is closed once the run that covers it has passed, and every row
 whose run has not been made says so. The release run of release 1.0
 (``runs/release_1.0.rst``) repeated the whole sign-off runs and the own
@@ -182,3 +183,61 @@ release commit.
        and data crossing
      - closed, bench run ``registers`` passes on the RTL and on the top's
        synthesized and final netlists (``runs/closure_review.rst``)
+   * - DR-11
+     - With fewer than four collector stores, the bench's ``hold_output``
+       run (12 frames queued with ``out_ready`` low) reads ``STATUS``
+       0x0030 instead of 0x00F0, and with 16 frames queued the block
+       takes in more frames, so ``sym_ready``, the input stall count and
+       the frames-in count change.
+     - high
+     - One 512 x 2-bit store per engine stays. The area is recovered inside
+       each store, which became 16 shift lanes with no hold multiplexer,
+       write decode or read multiplexer.
+     - the locked bench, runs ``hold_output`` and ``backpressure``,
+       unchanged
+     - closed, the locked bench passes on the RTL of d12cffb
+       (``runs/area_recovery.rst``)
+   * - DR-12
+     - ``out_ready`` low for 600 cycles from the start of an engine's last
+       pass: 512 decisions arrive in 559 cycles and cannot be stopped, so
+       a store of a few windows overflows after about 40 cycles.
+     - high
+     - No window-reordering store. Each lane holds a whole frame's 32
+       entries.
+     - as DR-11
+     - closed with DR-11
+   * - DR-13
+     - A tournament compare accepted on the unit harness's 2.45 ns of slack
+       would meet a placed forward loop of 1.50 ns and backward paths of
+       0.86 to 1.10 ns, and it adds about 1.3 ns in series.
+     - high
+     - A compare form is judged only on the engine's own loops after the
+       clock tree, slow corner, scan flops, 5% derate and 0.26 ns
+       uncertainty, the path from the acquisition state to beta included,
+       forward unit first.
+     - ``make loop-slack``, placed and after the tree, before and after
+       (``runs/area_recovery.rst``)
+     - closed, the forward tournament left the forward loop +0.165 ns
+       after the tree against +1.177 ns, and it was not kept
+   * - DR-14
+     - The plan quoted the frame spacing wrongly. From reset at full input,
+       frames start 512, 512, 512 and 2,796 cycles apart, and a last pass
+       begins 47 cycles before the neighbour's ``dec_done``.
+     - medium
+     - The plan quotes the spacing correctly. The stores stay four
+       (DR-11).
+     - none needed
+     - closed, no design change rests on it
+   * - DR-15
+     - The synthesis-setting lever rested on unmeasured figures. The
+       45,800 synthesis buffers do not count, and an area-oriented mapping
+       can undo the carry trees that give the loops their slack.
+     - medium
+     - The setting is measured first, counted as the size check counts,
+       and kept only where the loops keep their placed slack. Both levels
+       are counted by unit before any change.
+     - ``make unit-cells`` and ``make loop-slack`` by setting
+       (``runs/area_recovery.rst``)
+     - closed, ABC's default script gives 36,131 cells against 43,791
+       and every loop stays positive after the tree (+0.521 ns at
+       least)

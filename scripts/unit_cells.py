@@ -5,7 +5,8 @@ import json
 import re
 
 parser = argparse.ArgumentParser()
-parser.add_argument("stat")
+parser.add_argument("stat", nargs="?")
+parser.add_argument("--netlist", help="count a flat mapped netlist instead")
 parser.add_argument("--depth", type=int, default=2)
 parser.add_argument("--liberty", required=True)
 args = parser.parse_args()
@@ -20,6 +21,30 @@ for line in open(args.liberty):
     if found and cell and cell not in areas:
         areas[cell] = float(found.group(1))
 
+def kind_of(kind, count, entry):
+    if kind.startswith("sg13g2_buf_"):
+        entry["buffers"] += count
+    elif kind.startswith("sg13g2_tie"):
+        entry["ties"] += count
+    else:
+        entry["cells"] += count
+        entry["area"] += count * areas[kind]
+        if re.match(r"sg13g2_s?df", kind):
+            entry["flops"] += count
+        if re.match(r"sg13g2_s?lgcp", kind):
+            entry["gates"] += count
+
+
+if args.netlist:
+    entry = {"cells": 0, "buffers": 0, "ties": 0, "flops": 0, "gates": 0, "area": 0.0}
+    for line in open(args.netlist):
+        found = re.match(r"\s*(sg13g2_\w+)\s", line)
+        if found and found.group(1) in areas:
+            kind_of(found.group(1), 1, entry)
+    print(f"{args.netlist}: {entry['cells']} cells, {entry['flops']} flops, {entry['gates']} clock gates, "
+          f"{entry['area']:.0f} um2, buffers {entry['buffers']} and ties {entry['ties']} aside")
+    raise SystemExit(0)
+
 modules = json.load(open(args.stat))["modules"]
 units = {}
 for name, module in modules.items():
@@ -32,20 +57,8 @@ for name, module in modules.items():
     entry = units.setdefault(unit, {"cells": 0, "buffers": 0, "ties": 0, "flops": 0, "gates": 0, "area": 0.0})
     for kind, count in module["num_cells_by_type"].items():
         kind = kind.lstrip("\\")
-        if kind not in areas:
-            continue
-        if kind.startswith("sg13g2_buf_"):
-            entry["buffers"] += count
-            continue
-        if kind.startswith("sg13g2_tie"):
-            entry["ties"] += count
-            continue
-        entry["cells"] += count
-        entry["area"] += count * areas[kind]
-        if re.match(r"sg13g2_s?df", kind):
-            entry["flops"] += count
-        if re.match(r"sg13g2_s?lgcp", kind):
-            entry["gates"] += count
+        if kind in areas:
+            kind_of(kind, count, entry)
 
 total = sum(entry["cells"] for entry in units.values())
 area = sum(entry["area"] for entry in units.values())
