@@ -94,6 +94,40 @@ dict for {net_name pins} $near {
 }
 puts "12_eco: $sram_buffers buffers ahead of SRAM inputs"
 
+# An SRAM output whose net is within 10% of the pin's 64 fF limit gets a
+# buffer beside the macro, which then drives the net. Bank 1's A_DOUT[15]
+# read 64.7 fF once extracted after a repair round that had left it alone.
+set sram_output_cap_limit 64e-15
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    set total [[get_nets $net_name] capacitance [sta::find_scene slow] max]
+    if {$total <= 0.9 * $sram_output_cap_limit} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name sram_output_buffer_$output_buffers -net_name sram_output_net_$output_buffers
+    puts [format "12_eco: %s/%s drives %.1f fF, buffered" [$inst getName] [[$iterm getMTerm] getName] [expr {$total * 1e15}]]
+    incr output_buffers
+  }
+}
+puts "12_eco: $output_buffers buffers behind SRAM outputs"
+
 # diodes at the gates found near the antenna rule before the repair
 set gate_diodes [eco_gate_diodes $block $antenna_diode $weak_gates]
 puts "12_eco: $gate_diodes diodes at gates near the antenna rule"
@@ -107,11 +141,19 @@ puts "12_eco: $gate_diodes diodes at gates near the antenna rule"
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
 
-# The input nets are held, so that a port meets a buffer and never a hold cell.
+# The input nets, and the nets that the port buffers drive, are held, so that
+# a port meets a buffer and never a hold cell, and a hold cell delays only the
+# endpoints behind it. One on the buffered ld_valid net, which fans out to the
+# whole loader, cost load_wr_slot 1.5 ns once routed.
 set input_nets {}
 foreach port [$block getBTerms] {
   if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" && ![[$port getNet] isDoNotTouch]} {
     lappend input_nets [$port getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    lappend input_nets [[$inst findITerm X] getNet]
   }
 }
 foreach net $input_nets {

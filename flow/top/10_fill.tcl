@@ -3,6 +3,20 @@ load_stage $::env(INPUT_ODB)
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
+# Every cell is placed and routed, so the bands are taken off. The legalizer
+# inside repair_antennas kept a new diode out of the north band, to which it
+# did not belong, and found no site for it (DPL-0036).
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "10_fill: [llength [$block getRegions]] bands left"
+
 # Antennas left by the detailed route get diodes and a reroute of their
 # nets, before the fill closes the rows.
 for {set round 1} {$round <= 3} {incr round} {
