@@ -654,7 +654,7 @@ Engine floorplan
 
 The engine starts at 53% utilization, with an aspect between 1:1 and 1.5:1
 chosen so that the top comes out close to square. The outline is set from
-the first synthesis, which gives a core of 1,422.72 x 1,296.54 um (see
+the synthesized netlist, which gives a core of 1,404.96 x 1,277.64 um (see
 Sizes and margins). The arrangement below is for the engine in R0,
 whose ports lie on the east edge, facing the spine.
 
@@ -715,8 +715,10 @@ bank:
 
 The ports lie on the east edge. The ``ld_`` pins are placed toward the
 south end, next to the loader and the channel store, the ``dec_`` pins
-toward the north end, and ``clk`` in the middle. The halos and soft
-blockages at the macro channels are set from the first congestion map.
+toward the north end, and ``clk`` in the middle. The soft blockages at
+the macro channels are set from the first congestion map. Every macro has a
+placement halo of 10 um, because cells against the SRAM edges at the east
+end of the store channel overflowed global routing.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -995,21 +997,27 @@ measured area by the floorplan script, so it follows the RTL.
    * - Item
      - Plan (estimate)
      - First synthesis, ``WINDOW = 12``
+     - Release 1.1
    * - cells, without synthesis buffers
      - 330,000 um2
      - 602,638 um2 (44,692 cells)
+     - 578,775 um2
    * - after the scan swap
      - 380,000 um2
      - 674,489 um2 (4,950 scan flops)
+     - 650,625 um2
    * - macros
      - 566,700 um2
+     - 566,745 um2
      - 566,745 um2
    * - core at 53% on the scan-swapped netlist
      - near 1,200 x 1,070 um
      - 1,422.72 x 1,296.54 um (aspect 1.10)
+     - 1,404.96 x 1,277.64 um (aspect 1.10)
    * - die
      - not set
      - 1,442.88 x 1,319.22 um
+     - 1,425.12 x 1,300.32 um
 
 The south row holds the channel store (685 um), a 40 um gap and bank 2
 (403 um), 1,128 um in all, which leaves a strip of about 290 um east of

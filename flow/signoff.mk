@@ -20,7 +20,7 @@ WITHDRAWN_NETLISTS ?= $(sort build/pitta_engine/1_synth.v build/pitta_engine/3_s
 
 EXPECT_FAIL := scripts/expect_fail
 
-.PHONY: signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
+.PHONY: release-figures signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
   check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
 
@@ -204,3 +204,7 @@ ir-edge-fed:
 	  > $(IR_EDGE)/feed.log 2>&1 || { tail -5 $(IR_EDGE)/feed.log; exit 1; }
 	@grep "^ir_edge_fed:" $(IR_EDGE)/feed.log
 	signoff run $(IR_EDGE)/pitta_idd.toml --only power,ir --out $(IR_EDGE)/run -j $(CHECK_THREADS)
+
+# the figures that the README and the integration notes quote, read back from a finished build
+release-figures:
+	python3 scripts/release_figures.py $(BUILD) | tee $(BUILD)/release_figures.txt

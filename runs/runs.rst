@@ -244,3 +244,57 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 776,404, top 592,418
+   * - ``area_default_script`` (engine, ABC's default script)
+     - 09f3ccf
+     - engine clock tree (``make engine-cts loop-slack``)
+     - +0.069 (after the tree, on ``scan_en`` at the functional bound)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 738,971
+   * - ``area_tournament`` (forward unit as a tournament)
+     - 09f3ccf with ``runs/acs_tournament.patch``
+     - engine clock tree, forward loop +0.165 ns after the tree
+     - +0.076 (after the tree, on ``scan_en``)
+     - 0
+     - not read
+     - not run
+     - not run
+     - 719,275
+   * - ``area_first_route`` (first full run of release 1.1)
+     - b859650
+     - engine global route, stopped on overflow
+     - +0.137 (after the tree)
+     - 0
+     - 0.067 ns (fast, after the tree)
+     - 41
+     - not run
+     - 738,557
+   * - ``area_routability`` (routability-driven global placement)
+     - b859650 with ``-routability_driven``
+     - engine global route, stopped on overflow
+     - +0.468 (after the tree)
+     - 0
+     - not read
+     - 2
+     - not run
+     - 740,301
+   * - ``area_mouth_blockage`` (50% blockage east of the store channel)
+     - b859650 with the blockage
+     - engine global route, stopped on overflow
+     - +0.427 (after the tree)
+     - 0
+     - not read
+     - 2,407
+     - not run
+     - 739,693
+   * - ``area_halo`` (macro halo 10 um)
+     - 1064003 (engine inputs)
+     - engine global route
+     - +0.145
+     - 0
+     - 0.052 ns (fast)
+     - 0
+     - not run
+     - 738,314

@@ -1,0 +1,338 @@
+Area recovery
+=============
+
+Release 1.0 (commit ff4bf72) met every target, but its engine synthesized
+to 43,791 cells against an estimate of 18,000 and its top to 14,855 against
+10,000. Release 1.1 recovers area at the causes without a change of
+function, ports, cycle counts, clocks, modes or memories. Two changes carry
+it. The collector's decision buffers became shift lanes (commit d12cffb),
+which takes the top's own logic to 7,389 cells, and the engine is
+synthesized with ABC's default script, as the top already was (commit
+09f3ccf), which takes it to 36,131. A two-level tournament in the forward
+add-compare-select unit was tried and not kept.
+
+Cells are counted as the size check counts them, buffers and tie cells
+aside. Totals come from the flat synthesized netlists
+(``python3 scripts/unit_cells.py --netlist build/LEVEL/1_synth.v``). Units
+come from ``make unit-cells``, which synthesizes each level with its units
+kept apart, because the flat netlist has lost their names. Its totals are a
+little above the flat ones, since nothing is merged across units.
+
+Baseline
+--------
+
+The baseline is release 1.0's RTL with its own mapping, the area script for
+the engine (``make unit-cells UNIT_ABC=area``, engine RTL unchanged since
+ff4bf72) and the default script for the top (``make unit-cells`` on the RTL
+of ff4bf72).
+
+.. list-table:: Cells by unit, engine
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 (area script)
+     - Area (um2)
+     - Release 1.1 (default script)
+     - Area (um2)
+   * - ``u_decoder.u_output``
+     - 10,840
+     - 123,426
+     - 9,087
+     - 116,978
+   * - ``u_decoder.u_backward``
+     - 6,214
+     - 58,994
+     - 4,827
+     - 53,934
+   * - ``u_decoder.u_acquisition``
+     - 6,214
+     - 58,994
+     - 4,827
+     - 53,934
+   * - ``u_decoder.u_forward``
+     - 6,067
+     - 57,446
+     - 4,768
+     - 53,054
+   * - ``u_demapper``
+     - 6,122
+     - 77,638
+     - 5,500
+     - 75,564
+   * - ``u_decoder.u_alpha_buffer``
+     - 3,989
+     - 86,728
+     - 2,010
+     - 76,972
+   * - ``u_decoder.g_window[*]`` (four)
+     - 3,796
+     - 79,710
+     - 1,960
+     - 72,743
+   * - three ``branch_metric`` units
+     - 3,306
+     - 52,098
+     - 2,862
+     - 50,670
+   * - ``u_decoder`` own logic
+     - 1,142
+     - 22,458
+     - 929
+     - 21,861
+   * - interleavers ``u_pi0`` to ``u_pi2``
+     - 799
+     - 12,473
+     - 683
+     - 11,911
+   * - the rest (store, banks, loader, pass control, resets)
+     - 729
+     - 17,099
+     - 506
+     - 16,552
+   * - total by unit
+     - 49,218
+     - 647,064
+     - 37,959
+     - 604,073
+   * - flat netlist (size check)
+     - 43,791
+     - 596,058
+     - 36,131
+     - 572,194
+
+.. list-table:: Cells by unit, top level's own logic, default script
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Area (um2)
+     - Release 1.1
+     - Area (um2)
+   * - ``u_collector``
+     - 12,377
+     - 327,555
+     - 4,747
+     - 214,608
+   * - ``u_reg_port``
+     - 2,057
+     - 38,939
+     - 2,122
+     - 39,760
+   * - ``u_dispatcher``
+     - 460
+     - 15,183
+     - 465
+     - 15,223
+   * - spine stages, resets and glue
+     - 92
+     - 4,097
+     - 92
+     - 4,097
+   * - total by unit
+     - 14,986
+     - 385,774
+     - 7,426
+     - 273,688
+   * - flat netlist (size check)
+     - 14,855
+     - 385,640
+     - 7,389
+     - 272,802
+
+The register port and the dispatcher did not change. ABC maps each unit
+within the whole design, and they moved by 65 and 5 cells.
+
+.. list-table:: Slack of the add-compare-select loops, slow corner (``make loop-slack``)
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0, placed
+     - after the tree
+     - routed
+     - Default script, placed
+     - after the tree
+   * - forward loop (alpha to alpha)
+     - +1.501
+     - +1.252
+     - +0.798
+     - +1.385
+     - +1.177
+   * - acquisition loop
+     - +1.225
+     - +1.207
+     - +1.008
+     - +0.974
+     - +0.596
+   * - acquisition state to beta (backward start load)
+     - +1.202
+     - +1.085
+     - +0.790
+     - +0.742
+     - +0.521
+   * - backward loop (beta to beta)
+     - +1.373
+     - +1.056
+     - +0.567
+     - +1.109
+     - +0.873
+   * - ``alpha_write_row`` to beta (the window-end load select)
+     - +1.102
+     - +0.816
+     - +1.441
+     - +2.957
+     - +2.779
+   * - stored forward metrics to the output sums
+     - +1.103
+     - +0.977
+     - +0.628
+     - +0.947
+     - +0.795
+
+The release 1.0 columns were read on release 1.0's own build (placed and
+tree stages with placement parasitics, the final database with its slow
+SPEF). The default-script columns are the engine of commit 09f3ccf built
+with ``make engine-cts`` and read the same way. Placed means ideal clocks
+and propagated means the built tree, with scan flops, clock gates, 5%
+derate and 0.26 ns setup uncertainty in both.
+
+Release 1.0's power at the typical corner on the workload was 40.46 mW for
+the engine and 173.5 mW for the top, the engines included.
+
+Add-compare-select compare
+--------------------------
+
+Each state compares its four candidates with six parallel modulo
+comparisons, one carry-save level and a sign-only carry tree each, and
+takes the winner by one-hot flags. A two-level tournament compares
+candidates 0 with 1 and 2 with 3, selects the two winning sums, and
+compares those, with ties to the lower index at each level, which picks
+the same candidate as the parallel form. It was tried on the forward unit
+first (``runs/acs_tournament.patch`` on commit 09f3ccf). It saved 1,526
+cells (34,605 flat) but put a 13-bit select and a second carry tree in
+series in the loop:
+
+.. list-table:: Forward loop with the tournament, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Parallel compare
+     - Tournament
+   * - placed, ideal clocks
+     - +1.385 ns
+     - +0.468 ns
+   * - after the tree
+     - +1.177 ns
+     - +0.165 ns
+
+Routing took 0.45 ns from the forward loop of release 1.0 between the tree
+and the extracted layout, so the tournament would leave the loop about
+0.3 ns short. It was not kept, and the backward and acquisition units,
+whose loops have less slack, were not tried.
+
+Collector
+---------
+
+Each of the four 512 x 2-bit stores had 32 rows of 32 bits behind row
+clock gates, a hold multiplexer on every bit to write one pair of a row, a
+pair decode, and a 32-row read multiplexer ahead of the four-way engine
+select. The stores stay four (a smaller number changes ``STATUS`` and the
+frames taken in under backpressure), and the recovery is inside them. A
+store is now 16 lanes of 32 entries, each lane a shift register behind its
+own clock gate. Lane *k* holds steps *k*, 16 + *k*, ..., 496 + *k*. A
+decision shifts into the lane of ``dec_step[3:0]``, and a word is taken
+from the 16 lane heads, which then shift together. This is exact because
+the decoder gives every lane in ascending step order (two steps of a lane
+are 16 apart, more than a window of 12, and windows come in ascending
+order), and because a store is never written while it is read (the last
+pass waits for ``dec_ready``). No store bit has a hold multiplexer, and
+there is no write decode beyond the lane select and no read multiplexer
+but the engine select. The collector fell from 12,377 to 4,747 cells, of
+which 4,248 are flops (4,096 of them storage) and 65 clock gates. The
+locked bench passed unchanged at commit d12cffb (16 of 16 items, frame
+interval 1,083 cycles, frame time 4,331).
+
+The order is a property of the engine, so a window longer than 16 would
+need another organization. The specification says so beside the window
+length.
+
+The rest of the engine
+----------------------
+
+The largest units after the add-compare-select units were read for the
+same kind of excess, a multiplexer, decode or comparison that the function
+does not need.
+
+- The output unit (9,087 cells) forms 32 branch sums of three 13-bit terms,
+  16 pair signs and 30 modulo maxima in four stages, with 644 flops. Each
+  sum and each comparison is used once. The bit-value maxima could share
+  four pair maxima, about 200 cells, at the cost of a different tree in
+  stage 3, and this was not done.
+- The demapper (5,500 cells) has two 12 x 9 multiplies, four constant
+  scalings, eight label totals and six four-way maxima. The point metrics
+  of the four antipodal points are negations of the other four, already
+  shared.
+- The window buffers and the alpha buffer had no hold multiplexer (their
+  rows are written whole), and their read multiplexers were the excess of
+  the area script, not of the RTL: 2,596 and 2,729 cells of logic beside
+  the flops under the area script against 760 and 750 under the default
+  script.
+- The gamma-difference registers (three ``branch_metric`` units, 954 cells
+  each) hold 13 sums of up to three signed priors, each needed by one
+  comparison, so that the loop keeps one carry chain.
+
+Synthesis settings
+------------------
+
+The engine was mapped with ORFS's area script, which maps for delay on
+this kit and sizes and buffers as it goes, and the top with ABC's default
+script. With the default script on the engine the flat count fell from
+43,791 to 36,131 and the synthesis buffers from 45,831 to 8, and cell area
+from 596,058 to 572,194 um2. A delay target below the clock period
+(``abc -D 6000`` and ``-D 4500``) gave the same netlist to the byte. The
+loops lost 0.1 to 0.6 ns against release 1.0 but stay positive after the
+tree (table above), and the setting was kept. Both levels now use the
+default script.
+
+Placement after the change
+--------------------------
+
+The default-script engine placed and built its tree as before, but its
+first full run (commit b859650) stopped at global routing with an overflow
+of 41, all at the east end of the store channel between the two channel-store
+slots, where the read-data nets of both slots leave the channel and the
+capture flops and slot mux sat against the SRAM edges (``cs_rd_data`` nets
+through gcells of no capacity beside slot 0). Each of three changes was
+built on that commit from synthesis to global routing:
+
+.. list-table:: Engine global route, total overflow
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+     - Setup after the tree
+   * - none (macro halo 4 um)
+     - 41 (Metal5 27, Metal4 9, Metal3 5)
+     - +0.137 ns
+   * - routability-driven global placement
+     - 2 (Metal3, same place)
+     - +0.468 ns
+   * - a 50% blockage 100 um wide east of the channel
+     - 2,407
+     - not read
+   * - macro halo 10 um
+     - 0
+     - +0.329 ns
+
+The halo keeps every cell 10 um from the SRAM edges, so that the pin
+escapes and the nets along the channel have the gcells beside the macros
+to themselves. It was kept (commit 1064003). The macros, their orientations
+and the channel widths are those of release 1.0.
+
+The top's own logic now fills about 40% of its north band. At the placement
+density of 0.75 the placer packed it into clumps, and legalizing the clock
+tree there moved cells by 35.5 um on average and up to 707 um (9.5 and
+224 um in release 1.0), which stretched the longest-frame-time compare of
+the counter bank to -6.9 ns after the tree. At 0.55 the tree moved cells by
+2.3 um on average and the stage ended at +0.082 ns setup and +0.051 ns hold
+at the fast corner, with 75 hold cells (both trials with release 1.0's
+engine views). The density of 0.55 was kept (commit 1064003).
