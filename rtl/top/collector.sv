@@ -141,9 +141,6 @@ module collector (
       out_first  <= 1'b0;
       out_last   <= 1'b0;
       skid_valid <= 1'b0;
-      skid_data  <= '0;
-      skid_first <= 1'b0;
-      skid_last  <= 1'b0;
     end else if (out_load) begin
       if (skid_valid) begin
         out_valid  <= 1'b1;
@@ -157,8 +154,19 @@ module collector (
         out_first <= fetch_first;
         out_last  <= fetch_last;
       end
-    end else if (fetch_valid && !skid_valid) begin
+    end else if (fetch_valid) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid follows the fetch register while it is empty, which is the only
+  // time it can be filled, so that out_ready reaches none of its 34 flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data  <= '0;
+      skid_first <= 1'b0;
+      skid_last  <= 1'b0;
+    end else if (!skid_valid) begin
       skid_data  <= fetch_data;
       skid_first <= fetch_first;
       skid_last  <= fetch_last;
