@@ -238,6 +238,7 @@ release commit.
        are counted by unit before any change.
      - ``make unit-cells`` and ``make loop-slack`` by setting
        (``runs/area_recovery.rst``)
-     - closed, ABC's default script gives 36,131 cells against 43,791
-       and every loop stays positive after the tree (+0.521 ns at
-       least)
+     - closed, ABC's default script gives 36,131 cells against 43,791,
+       and every loop stays positive after the tree (+0.521 ns at least on
+       the trial build) and routed (+0.034 ns at least, the release 1.1
+       run)

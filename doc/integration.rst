@@ -22,8 +22,8 @@ SPEF in one OpenSTA session a corner, and the SDC of each mode by
 ``write_sdc`` after the constraints are read on the extracted layout, so
 that every port budget's reference register is resolved. The engine's LEF
 and Liberty models are the views that the top was built with, also written
-one corner a session. The manifest of release 1.0 is given in its run
-record (``runs/release_1.0.rst``).
+one corner a session. The manifest of release 1.1 is given in its run
+record (``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ block, the engines' registers included, with the clock pin undriven. The
 timing arcs of every port already count the block's insertion, so the
 chip's timing adds only its own tree up to the pin.
 
-.. list-table:: Clock insertion in the top's Liberty (release run, ``runs/release_1.0.rst``)
+.. list-table:: Clock insertion in the top's Liberty (release 1.1 run, ``runs/release_1.1.rst``)
    :header-rows: 1
 
    * - Corner
@@ -92,20 +92,20 @@ chip's timing adds only its own tree up to the pin.
      - ``reg_clk`` minimum
      - ``reg_clk`` maximum
    * - slow, 1.08 V, 125 C
-     - 3.94 ns
-     - 5.13 ns
-     - 0.27 ns
-     - 0.28 ns
+     - 3.05 ns
+     - 4.19 ns
+     - 0.38 ns
+     - 0.41 ns
    * - typical, 1.20 V, 25 C
-     - 2.52 ns
-     - 3.36 ns
+     - 1.94 ns
+     - 2.73 ns
+     - 0.25 ns
+     - 0.27 ns
+   * - fast, 1.32 V, -40 C
+     - 1.31 ns
+     - 1.92 ns
      - 0.18 ns
      - 0.19 ns
-   * - fast, 1.32 V, -40 C
-     - 1.71 ns
-     - 2.36 ns
-     - 0.12 ns
-     - 0.14 ns
 
 The port budgets are counted from the register nearest the mean clock
 arrival (4.77 ns at slow, 2.98 ns at typical and 1.99 ns at fast in the
@@ -184,7 +184,7 @@ timed at both edges in the ``shift`` mode.
    * - 17 to 20
      - north band, core side
      - ``clk``
-     - 1,176 to 1,178
+     - 1,170
    * - 21
      - north band, ``reg_clk`` side
      - ``reg_clk``
@@ -213,8 +213,9 @@ grids of Metal5 and TopMetal1.
 
 The block's supply pins are its TopMetal2 straps. They run east to west
 over the whole width of the block and end on both edges, 10 um wide, as
-pairs of ``VDD`` and ``VSS`` lines 10 um apart at a pitch of 60 um, 50
-straps of each net. The chip grid joins them on TopMetal2, either by
+49 pairs of ``VDD`` and ``VSS`` lines 10 um apart at a pitch of 60 um. A
+50th ``VDD`` line at the south edge (41 to 51 um) stops short of both
+edges and is joined inside the block only. The chip grid joins them on TopMetal2, either by
 straps that abut them at the block's east and west edges or by a ring
 round the block that they reach. The LEF obstructs every layer from
 Metal1 to TopMetal2 over the whole outline, so the chip routes no signal
@@ -257,14 +258,16 @@ Registers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 664009b, its last change. The layout runs of
-both levels called for no further RTL change: the misses of their
-sign-off runs were closed by placement, clock-tree and repair work, and the
-unread ``ld_last`` and the top's unread write-data bits are listed with
-their reasons in the sign-off configurations. Line and branch coverage of both levels and the mutant
-runs are part of CI from the freeze on. A later RTL change needs a reason
-from a report, a review or a failing test, and is made as an ECO with its
-own sign-off configuration.
+The RTL of release 1.0 was frozen at commit 664009b. Release 1.1 changed
+it twice, both in the collector and both for reasons from its records. The
+decision buffers became shift lanes (commit d12cffb), which recovers the
+hold multiplexers, write decode and read multiplexer of 4,096 stored bits,
+and the skid register follows the fetch register while it is empty (commit
+19aaaf7), which took ``out_ready`` off 34 flops after flat timing had its
+path 7 ps short. The engine's RTL is unchanged since release 1.0. Line and
+branch coverage of both levels and the mutant runs are part of CI. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+made as an ECO with its own sign-off configuration.
 
 Open at hand-off
 ----------------

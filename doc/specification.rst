@@ -37,7 +37,7 @@ and runs at 115 MHz (period 8.695 ns).
    * - Planned size, engine (synthesized cells, buffers and ties aside)
      - 36,131
    * - Planned size, top level's own logic
-     - 7,389
+     - 7,285
 
 .. note::
 
@@ -1046,8 +1046,8 @@ top). Both levels are synthesized with ABC's default script.
      - 4,950
    * - ``pitta_idd``, own logic
      - 10,000
-     - 7,389
-     - 5,009
+     - 7,285
+     - 4,999
 
 The engine stays above its estimate because of the decoder. Each of its
 three add-compare-select units compares the four candidates of every state

@@ -6,7 +6,8 @@ to 43,791 cells against an estimate of 18,000 and its top to 14,855 against
 10,000. Release 1.1 recovers area at the causes without a change of
 function, ports, cycle counts, clocks, modes or memories. Two changes carry
 it. The collector's decision buffers became shift lanes (commit d12cffb),
-which takes the top's own logic to 7,389 cells, and the engine is
+which with a later change to its skid register takes the top's own logic
+to 7,285 cells, and the engine is
 synthesized with ABC's default script, as the top already was (commit
 09f3ccf), which takes it to 36,131. A two-level tournament in the forward
 add-compare-select unit was tried and not kept.
@@ -111,8 +112,8 @@ of ff4bf72).
    * - ``u_collector``
      - 12,377
      - 327,555
-     - 4,747
-     - 214,608
+     - 4,644
+     - 214,062
    * - ``u_reg_port``
      - 2,057
      - 38,939
@@ -121,8 +122,8 @@ of ff4bf72).
    * - ``u_dispatcher``
      - 460
      - 15,183
-     - 465
-     - 15,223
+     - 462
+     - 15,210
    * - spine stages, resets and glue
      - 92
      - 4,097
@@ -131,69 +132,98 @@ of ff4bf72).
    * - total by unit
      - 14,986
      - 385,774
-     - 7,426
-     - 273,688
+     - 7,320
+     - 273,129
    * - flat netlist (size check)
      - 14,855
      - 385,640
-     - 7,389
-     - 272,802
+     - 7,285
+     - 272,249
 
-The register port and the dispatcher did not change. ABC maps each unit
-within the whole design, and they moved by 65 and 5 cells.
+The release 1.1 column is the RTL of commit 19aaaf7. The lanes alone
+(commit d12cffb) gave 7,389 flat, and the skid change of the closure
+below took 104 more. The register port and the dispatcher did not change.
+ABC maps each unit within the whole design, and they moved by 65 and 2
+cells.
 
-.. list-table:: Slack of the add-compare-select loops, slow corner (``make loop-slack``)
+.. list-table:: Slack of the add-compare-select loops in ns, slow corner (``make loop-slack``)
    :header-rows: 1
 
    * - Path
-     - Release 1.0, placed
-     - after the tree
-     - routed
-     - Default script, placed
-     - after the tree
+     - 1.0 placed
+     - 1.0 tree
+     - 1.0 routed
+     - trial placed
+     - trial tree
+     - 1.1 placed
+     - 1.1 tree
+     - 1.1 routed
    * - forward loop (alpha to alpha)
      - +1.501
      - +1.252
      - +0.798
      - +1.385
      - +1.177
+     - +1.529
+     - +1.080
+     - +0.709
    * - acquisition loop
      - +1.225
      - +1.207
      - +1.008
      - +0.974
      - +0.596
+     - +1.021
+     - +0.965
+     - +0.253
    * - acquisition state to beta (backward start load)
      - +1.202
      - +1.085
      - +0.790
      - +0.742
      - +0.521
+     - +0.715
+     - +0.569
+     - +0.034
    * - backward loop (beta to beta)
      - +1.373
      - +1.056
      - +0.567
      - +1.109
      - +0.873
+     - +0.969
+     - +0.675
+     - +0.626
    * - ``alpha_write_row`` to beta (the window-end load select)
      - +1.102
      - +0.816
      - +1.441
      - +2.957
      - +2.779
+     - +2.583
+     - +2.397
+     - +2.367
    * - stored forward metrics to the output sums
      - +1.103
      - +0.977
      - +0.628
      - +0.947
      - +0.795
+     - +1.176
+     - +1.042
+     - +0.885
 
-The release 1.0 columns were read on release 1.0's own build (placed and
-tree stages with placement parasitics, the final database with its slow
-SPEF). The default-script columns are the engine of commit 09f3ccf built
-with ``make engine-cts`` and read the same way. Placed means ideal clocks
-and propagated means the built tree, with scan flops, clock gates, 5%
-derate and 0.26 ns setup uncertainty in both.
+The release 1.0 columns were read on release 1.0's own build. The trial
+columns are the engine of commit 09f3ccf (ABC's default script, macro halo
+4 um) built with ``make engine-cts``, on which the setting was judged. The
+release 1.1 columns are the engine of the release 1.1 run. Placed means
+ideal clocks and placement parasitics, tree means the built tree with
+placement parasitics, and routed means the final database with its slow
+SPEF, all with scan flops, clock gates, 5% derate and 0.26 ns setup
+uncertainty. The routed loops of release 1.1 keep positive slack, but the
+acquisition state's path into beta is the engine's worst path at +0.034 ns
+(+0.790 ns in release 1.0): the default script's acquisition unit lost
+0.7 ns between the tree and the routed layout.
 
 Release 1.0's power at the typical corner on the workload was 40.46 mW for
 the engine and 173.5 mW for the top, the engines included.
@@ -247,7 +277,8 @@ order), and because a store is never written while it is read (the last
 pass waits for ``dec_ready``). No store bit has a hold multiplexer, and
 there is no write decode beyond the lane select and no read multiplexer
 but the engine select. The collector fell from 12,377 to 4,747 cells, of
-which 4,248 are flops (4,096 of them storage) and 65 clock gates. The
+which 4,248 are flops (4,096 of them storage) and 65 clock gates, and to
+4,644 with the skid change below. The
 locked bench passed unchanged at commit d12cffb (16 of 16 items, frame
 interval 1,083 cycles, frame time 4,331).
 
@@ -336,3 +367,37 @@ the counter bank to -6.9 ns after the tree. At 0.55 the tree moved cells by
 2.3 um on average and the stage ended at +0.082 ns setup and +0.051 ns hold
 at the fast corner, with 75 hold cells (both trials with release 1.0's
 engine views). The density of 0.55 was kept (commit 1064003).
+
+Closure
+-------
+
+The first whole run with these settings (commit 66abe3f) routed both
+levels, but three items failed and were fixed before the release run:
+
+- Engine setup at the slow corner, -0.467 ns on ``ld_valid`` to
+  ``load_wr_slot_reg``. The repair round on the routed engine had put a
+  ``sg13g2_dlygate4sd3_1`` (1.48 ns) on the net behind the ``ld_valid``
+  port buffer, which feeds the whole loader, to fix hold at a few of its
+  endpoints. The nets behind the port buffers are now held during hold
+  repair, as the port nets already were, so that the delay goes to the
+  endpoints that need it. On the same routed database the engine's final
+  report went to +0.079 ns (commit 7a5d609).
+- Engine capacitance, 64.68 fF on bank 1's ``A_DOUT[15]`` against the
+  pin's 64 fF. The repair round now buffers an SRAM output whose extracted
+  net is within 10% of the limit, beside the macro (one pin in this
+  build, 62.6 fF at the repair round's extraction).
+- The top's fill stage stopped with DPL-0036: ``repair_antennas`` could not
+  place a new diode that the legalizer kept out of the north band, whose
+  group it did not belong to. The bands are taken off at the start of the
+  fill stage, since every cell is placed and routed by then, and the stage
+  then ended with 251 diodes.
+
+With these, the engine's sign-off run on that build passed every check
+but the comparison with release 1.0's recorded figures (setup +0.034 ns,
+hold +0.026 ns), and the top's final report read +0.202 ns and +0.040 ns.
+Flat timing then missed by 7 ps at the slow corner, from ``out_ready``
+through a hold cell on the port and two chains of fanout buffers to the
+34 skid data flops of the collector. The skid now follows the fetch
+register while it is empty, the only time it can be filled, so that
+``out_ready`` steers only the output register and the skid's valid flag
+(commit 19aaaf7). The outputs are unchanged and the locked bench passes.
