@@ -54,9 +54,7 @@ module collector (
       capture_done  <= '0;
     end else begin
       capture_valid <= dec_valid;
-      for (int e = 0; e < 4; e++) begin
-        capture_lane[e] <= dec_step[e][3:0];
-      end
+      capture_lane  <= {dec_step[3][3:0], dec_step[2][3:0], dec_step[1][3:0], dec_step[0][3:0]};
       capture_bits  <= dec_bits;
       capture_done  <= dec_done;
     end
