@@ -108,8 +108,8 @@ chip's timing adds only its own tree up to the pin.
      - 0.19 ns
 
 The port budgets are counted from the register nearest the mean clock
-arrival (4.77 ns at slow, 2.98 ns at typical and 1.99 ns at fast in the
-release run), which the hand-off SDC names as each budget's reference pin.
+arrival (3.91 ns at slow, 2.43 ns at typical and 1.61 ns at fast in the
+release 1.1 run), which the hand-off SDC names as each budget's reference pin.
 The chip's tree should therefore balance the ``clk`` pin to that mean,
 never to the maximum, which is the latest engine register.
 ``reg_clk`` reaches only the register port's ``reg_clk`` side (34 scan
@@ -227,25 +227,27 @@ every supply pin along its whole length, and ``make ir-edge-fed`` runs the
 top's power and IR checks again with the supply fed only at both ends of
 each TopMetal2 strap, as a chip grid that abuts the block's edges feeds it.
 
-.. list-table:: Static IR drop at the workload's power, typical corner (release run, and ``make ir-edge-fed`` on its build)
+.. list-table:: Static IR drop at the workload's power, typical corner (release 1.1 run, and ``make ir-edge-fed`` on its build)
    :header-rows: 1
 
    * - Level, feed
      - ``VDD``
      - ``VSS``
    * - engine, every TopMetal1 pin
-     - 0.09% (1.07 mV)
-     - 0.12% (1.40 mV)
-   * - top, every TopMetal2 strap along its length
      - 0.10% (1.19 mV)
-     - 0.11% (1.28 mV)
+     - 0.17% (2.01 mV)
+   * - top, every TopMetal2 strap along its length
+     - 0.08% (1.01 mV)
+     - 0.10% (1.23 mV)
    * - top, both ends of each TopMetal2 strap
-     - 0.18% (2.12 mV)
-     - 0.18% (2.11 mV)
+     - 0.29% (3.54 mV)
+     - 0.18% (2.10 mV)
 
-With the edge feed the two levels together drop 0.29% on ``VSS``, the
-worse rail (0.12% in the engine and 0.18% at the top), which leaves the
-chip about 2.7% of the 3% for its own grid up to the block's edges. The
+With the edge feed the two levels together drop 0.39% on ``VDD``, the
+worse rail (0.10% in the engine and 0.29% at the top, whose worst point
+lies beside the south-most ``VDD`` line, which has no feed of its own),
+which leaves the chip about 2.6% of the 3% for its own grid up to the
+block's edges. The
 chip's drop there adds to the block's.
 
 Registers
@@ -272,19 +274,17 @@ made as an ECO with its own sign-off configuration.
 Open at hand-off
 ----------------
 
-Release 1.0 is signed off at both levels: the release run of commit
-ff4bf72 from a fresh clone ended both whole sign-off runs with SIGNOFF
-PASS, passed every own check and wrote and read back every hand-off view,
-and both levels passed ``signoff run --release`` with nothing open
-(``runs/release_1.0.rst``). ``signoff/pending`` is empty.
-
-Three items stay listed. Both levels are over the architecture's size
-estimates, and the specification plans the measured counts. The engine
-flow's own bound on ``scan_en`` at the functional period, which no
-sign-off mode uses, ends at -0.064 ns in the engine's final flow report.
-The top's repair round has no step that puts diodes at gates near the
-antenna rule, as the engine's has, although the stricter antenna deck
-finds no marker on the top's GDS.
+Release 1.1 passes both whole sign-off runs (SIGNOFF PASS) and
+``signoff run --release`` at both levels, from the release run of commit
+19aaaf7 (``runs/release_1.1.rst``). It is not signed off by the project's
+rule of one whole run, for two items that stand in ``signoff/pending``.
+The stricter antenna deck finds a ratio of 263.3 against 200 at the
+``A_ADDR[6]`` gates inside both channel-store macros of the engine, which
+the kit's deck, the flow and the sign-off ``antenna`` check do not see.
+Icarus 13 could not build the top's RTL with the engine's netlist for two
+own checks, which pass with the RTL of commit 2c9f2a9 on the same build, but
+no whole run of 2c9f2a9 has been made. Release 1.0 (commit ff4bf72)
+remains signed off with its own views.
 
 Limits of the views
 -------------------
@@ -296,7 +296,7 @@ Limits of the views
   on the engines' models (the engines' part of its timing) are estimates
   of the engines' part. Flat timing, which reads both netlists with their
   SPEF, confirms them at the slow, typical and fast corners in both modes.
-* The power figures (engine 40.46 mW, top 173.5 mW with the
+* The power figures (engine 39.40 mW, top 168.5 mW with the
   engines) come from one simulated workload at the typical corner, without
   glitches, and are estimates for the other corners. The IR-drop figures
   rest on the same power.

@@ -401,3 +401,65 @@ through a hold cell on the port and two chains of fanout buffers to the
 register while it is empty, the only time it can be filled, so that
 ``out_ready`` steers only the output register and the skid's valid flag
 (commit 19aaaf7). The outputs are unchanged and the locked bench passes.
+
+Before and after
+----------------
+
+Release 1.0 from its release run (commit ff4bf72), release 1.1 from its
+release run (commit 19aaaf7, ``runs/release_1.1.rst``). Timing is from the
+whole sign-off runs, slow corner for setup and fast for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine 1.0
+     - Engine 1.1
+     - Top 1.0
+     - Top 1.1
+   * - synthesized cells (size check)
+     - 43,791
+     - 36,131
+     - 14,855
+     - 7,285
+   * - synthesized cell area
+     - 596,058 um2
+     - 572,194 um2
+     - 385,640 um2
+     - 272,249 um2
+   * - placed and routed cells
+     - 52,426
+     - 44,425
+     - 22,293
+     - 12,314
+   * - routed cell area
+     - 776,404 um2
+     - 740,419 um2
+     - 592,418 um2
+     - 453,673 um2
+   * - die area
+     - 1,903,476 um2
+     - 1,853,112 um2
+     - 8,951,059 um2
+     - 8,733,121 um2
+   * - worst setup slack
+     - +0.072 ns
+     - +0.034 ns
+     - +0.095 ns
+     - +0.250 ns
+   * - worst hold slack
+     - +0.045 ns
+     - +0.026 ns
+     - +0.049 ns
+     - +0.049 ns
+   * - power, typical corner, workload
+     - 40.46 mW
+     - 39.40 mW
+     - 173.5 mW
+     - 168.5 mW
+
+The cell count fell by 17% in the engine and 51% in the top's own logic,
+and the engine's die by 2.6%, since its outline follows the cell area
+(which fell 4%) and its five macros take 566,745 um2 of it. The top's die
+follows the engines. Power fell 2.6% in the engine and 2.9% at the top
+(estimates at the typical corner, from one workload without glitches).

@@ -298,3 +298,21 @@ run before the clock tree and detailed routing.
      - 0
      - not run
      - 738,314
+   * - ``area_first_signoff`` (first whole run with the halo and density fixes)
+     - 66abe3f
+     - engine to GDS and its whole sign-off run (FAIL on setup and capacitance), top stopped in its fill stage (DPL-0036)
+     - engine -0.467 (``ld_valid`` to ``load_wr_slot_reg``)
+     - -0.728
+     - engine 0.017 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 740,379
+   * - ``release_1.1`` (release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
+     - 19aaaf7
+     - both levels from RTL to GDS, whole sign-off runs and ``--release`` runs (all four SIGNOFF PASS), own checks (FAIL: strict antenna deck, and two checks that Icarus could not build), hand-off views read back
+     - engine +0.034, top +0.250
+     - 0
+     - engine 0.026 ns, top 0.049 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 740,419, top 453,673
