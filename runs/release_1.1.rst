@@ -280,7 +280,8 @@ CI
 
 CI on a fresh clone of 7a31ecf (the design of 19aaaf7 with the first
 records) with an empty home folder ended ``ci: 13 passed, 0 failed`` in
-about 19 minutes, during the release run.
+about 19 minutes, during the release run. CI on e9deb7a, which holds the
+RTL of 2c9f2a9 and these records, ended the same way in about 20 minutes.
 
 Not run or not checked
 ----------------------
