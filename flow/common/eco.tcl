@@ -81,20 +81,53 @@ proc eco_release_wires {block snapshot} {
   return [list [dict size $moved] $released]
 }
 
+# The cumulative ratio that a macro's own metal gives each of its input pins,
+# as its LEF states it (ANTENNAMAXAREACAR), keyed by master and pin. The
+# checker counts none of the metal inside a macro: the SRAMs' address pins
+# carry 72.5 on Metal2 there, which the kit's deck adds to the routed metal.
+proc eco_macro_ratios {memories} {
+  set ratios [dict create]
+  foreach name [dict keys $memories] {
+    set channel [open [dict get $memories $name lef] r]
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin} {
+        set pin ""
+        continue
+      }
+      if {$pin ne "" && [regexp {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $line -> ratio]} {
+        set key "$name $pin"
+        if {![dict exists $ratios $key] || [dict get $ratios $key] < $ratio} {
+          dict set ratios $key $ratio
+        }
+      }
+    }
+    close $channel
+  }
+  return $ratios
+}
+
 # Gates whose cumulative ratio on a routed layer, with no diffusion joined yet,
 # is within margin_percent of the rule. The checker reads the LEF's areas,
 # which come out up to 8% under the areas drawn in the GDS, and the repair after
 # detailed routing acts only on nets over the rule itself, so gates at 190 to
-# 199 of 200 on Metal4 reached 200 to 205 in the kit's deck.
-proc eco_weak_gates {margin_percent report} {
+# 199 of 200 on Metal4 reached 200 to 205 in the kit's deck. A pin of a macro
+# named in internal (from eco_macro_ratios) has the macro's own ratio added.
+proc eco_weak_gates {margin_percent report {internal {}}} {
   check_antennas -verbose -report_file $report
   set channel [open $report r]
   set pin_name ""
+  set inside 0.0
   set cumulative ""
   set weak {}
   while {[gets $channel line] >= 0} {
     set line [string trim $line]
-    if {[regexp {^Pin: +(\S+) \(} $line -> pin_name]} {
+    if {[regexp {^Pin: +(\S+) \((\S+)\)} $line -> pin_name master]} {
+      set key "$master [string range $pin_name [expr {[string last / $pin_name] + 1}] end]"
+      set inside [expr {[dict exists $internal $key] ? [dict get $internal $key] : 0.0}]
       continue
     }
     if {[regexp {^Cumulative area ratio: +(\S+)$} $line -> cumulative]} {
@@ -102,9 +135,13 @@ proc eco_weak_gates {margin_percent report} {
     }
     # a required ratio at the plain rule means no diffusion has joined the gate on this layer
     if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)$} $line -> required]} {
-      if {$required > 0 && $required < 1000 && $cumulative > (1.0 - $margin_percent / 100.0) * $required
+      set total [expr {$cumulative + $inside}]
+      if {$required > 0 && $required < 1000 && $total > (1.0 - $margin_percent / 100.0) * $required
           && $pin_name ni $weak} {
         lappend weak $pin_name
+        if {$inside > 0} {
+          puts [format "eco: %s at %.1f of %.0f with the macro's own %.1f" $pin_name $total $required $inside]
+        }
       }
       set cumulative ""
     }
@@ -114,7 +151,7 @@ proc eco_weak_gates {margin_percent report} {
 }
 
 # a diode beside each pin, on the net that the pin is on now
-proc eco_gate_diodes {block diode_master pins} {
+proc eco_gate_diodes {block diode_master pins {prefix gate_diode_}} {
   set master [[ord::get_db] findMaster $diode_master]
   set added 0
   foreach pin_name $pins {
@@ -134,11 +171,11 @@ proc eco_gate_diodes {block diode_master pins} {
       set x [$box xMin]
       set y [$box yMin]
     }
-    set diode [odb::dbInst_create $block $master gate_diode_$added]
+    set diode [odb::dbInst_create $block $master $prefix$added]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    puts "eco: diode gate_diode_$added at $pin_name on [$net getName]"
+    puts "eco: diode $prefix$added at $pin_name on [$net getName]"
     incr added
   }
   return $added

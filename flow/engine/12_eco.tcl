@@ -19,7 +19,8 @@ foreach corner $corners {
 # placement and connectivity before the repair
 source $::env(FLOW_DIR)/common/eco.tcl
 set snapshot [eco_snapshot $block]
-set weak_gates [eco_weak_gates $antenna_margin $report_dir/12_eco_antenna_ratios.rpt]
+set macro_ratios [eco_macro_ratios $memories]
+set weak_gates [eco_weak_gates $antenna_margin $report_dir/12_eco_antenna_ratios.rpt $macro_ratios]
 
 remove_fillers
 global_route -start_incremental
@@ -194,6 +195,36 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -droute_end_iter $route_end_iteration -verbose 1
   puts "12_eco: antenna round $round, [count_masters $block "^$antenna_diode\$"] diodes"
 }
+
+# Gates near the rule once the repair is routed, each with a diode beside it
+# and its net routed again. The repair's new routes are checked here, with
+# the SRAMs' own metal counted: the channel store's A_ADDR[8], fed by a buffer
+# 350 um away from the repair above, read 190 of 200 in the checker and 263 in
+# the GDS, where 72.5 of it lies inside the macros.
+for {set round 1} {$round <= 3} {incr round} {
+  set weak_gates [eco_weak_gates $antenna_margin $report_dir/12_eco_routed_ratios_$round.rpt $macro_ratios]
+  if {[llength $weak_gates] == 0} {
+    break
+  }
+  set snapshot [eco_snapshot $block]
+  global_route -start_incremental
+  set gate_diodes [eco_gate_diodes $block $antenna_diode $weak_gates routed_diode_${round}_]
+  eco_legalize $block $snapshot detailed_placement
+  lassign [eco_release_wires $block $snapshot] changed_cells rerouted
+  global_route -end_incremental
+  global_connect
+  set drc_report $report_dir/12_eco_routed_drc_$round.rpt
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $drc_report -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  puts "12_eco: routed round $round, $gate_diodes diodes at gates near the antenna rule, $rerouted nets routed again, $markers router markers"
+}
+set weak_gates [eco_weak_gates $antenna_margin $report_dir/12_eco_routed_ratios.rpt $macro_ratios]
+puts "12_eco: [llength $weak_gates] gates near the antenna rule after the routed rounds"
 
 filler_placement $fill_cells
 global_connect
