@@ -240,5 +240,5 @@ release commit.
        (``runs/area_recovery.rst``)
      - closed, ABC's default script gives 36,131 cells against 43,791,
        and every loop stays positive after the tree (+0.521 ns at least on
-       the trial build) and routed (+0.034 ns at least, the release 1.1
-       run)
+       the trial build) and routed (+0.090 ns at least, the release 1.1
+       run of 9927617; +0.034 ns in the first release run, of 19aaaf7)

@@ -261,12 +261,14 @@ RTL freeze
 ----------
 
 The RTL of release 1.0 was frozen at commit 664009b. Release 1.1 changed
-it twice, both in the collector and both for reasons from its records. The
-decision buffers became shift lanes (commit d12cffb), which recovers the
-hold multiplexers, write decode and read multiplexer of 4,096 stored bits,
-and the skid register follows the fetch register while it is empty (commit
-19aaaf7), which took ``out_ready`` off 34 flops after flat timing had its
-path 7 ps short. The engine's RTL is unchanged since release 1.0. Line and
+it three times, all in the collector and all for reasons from its records.
+The decision buffers became shift lanes (commit d12cffb), which recovers
+the hold multiplexers, write decode and read multiplexer of 4,096 stored
+bits; the skid register follows the fetch register while it is empty
+(commit 19aaaf7), which took ``out_ready`` off 34 flops after flat timing
+had its path 7 ps short; and the lane capture is written with constant
+indices (commit 2c9f2a9), for the same registers and logic, since Icarus 13
+could not read a loop variable there. The engine's RTL is unchanged since release 1.0. Line and
 branch coverage of both levels and the mutant runs are part of CI. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 made as an ECO with its own sign-off configuration.
@@ -274,17 +276,17 @@ made as an ECO with its own sign-off configuration.
 Open at hand-off
 ----------------
 
-Release 1.1 passes both whole sign-off runs (SIGNOFF PASS) and
-``signoff run --release`` at both levels, from the release run of commit
-19aaaf7 (``runs/release_1.1.rst``). It is not signed off by the project's
-rule of one whole run, for two items that stand in ``signoff/pending``.
-The stricter antenna deck finds a ratio of 263.3 against 200 at the
-``A_ADDR[6]`` gates inside both channel-store macros of the engine, which
-the kit's deck, the flow and the sign-off ``antenna`` check do not see.
-Icarus 13 could not build the top's RTL with the engine's netlist for two
-own checks, which pass with the RTL of commit 2c9f2a9 on the same build, but
-no whole run of 2c9f2a9 has been made. Release 1.0 (commit ff4bf72)
-remains signed off with its own views.
+Release 1.1 is signed off: the release run of commit 9927617
+(``runs/release_1.1.rst``) passed both whole sign-off runs (SIGNOFF PASS),
+``signoff run --release`` at both levels and every own check, and ended
+``signoff: PASS``. Its first release run, of commit 19aaaf7, had stopped on
+two own checks that Icarus could not build and on 20 markers of the
+stricter antenna deck inside the channel-store macros; 9927617 fixes both.
+Nothing stands in ``signoff/pending``. The engine stays above the
+architecture's cell estimate (36,131 against 18,000), and little slack is
+left at a few places (engine setup +0.090 ns, flat hold +0.002 ns at the
+fast corner, clock-pin slew 129.0 and 132.2 ps against 150 ps). Release
+1.0 (commit ff4bf72) remains signed off with its own views.
 
 Limits of the views
 -------------------

@@ -175,7 +175,7 @@ cells.
      - +0.596
      - +1.021
      - +0.965
-     - +0.253
+     - +0.307
    * - acquisition state to beta (backward start load)
      - +1.202
      - +1.085
@@ -184,7 +184,7 @@ cells.
      - +0.521
      - +0.715
      - +0.569
-     - +0.034
+     - +0.090
    * - backward loop (beta to beta)
      - +1.373
      - +1.056
@@ -202,7 +202,7 @@ cells.
      - +2.779
      - +2.583
      - +2.397
-     - +2.367
+     - +2.352
    * - stored forward metrics to the output sums
      - +1.103
      - +0.977
@@ -216,14 +216,20 @@ cells.
 The release 1.0 columns were read on release 1.0's own build. The trial
 columns are the engine of commit 09f3ccf (ABC's default script, macro halo
 4 um) built with ``make engine-cts``, on which the setting was judged. The
-release 1.1 columns are the engine of the release 1.1 run. Placed means
+release 1.1 columns are the engine of the release run of commit 9927617
+(placed and tree as in the first release run, of 19aaaf7, whose stages
+up to the fill are the same; routed on its final database, read with
+``flow/engine/loop_slack.tcl`` as ``make loop-slack`` runs it). Placed means
 ideal clocks and placement parasitics, tree means the built tree with
 placement parasitics, and routed means the final database with its slow
 SPEF, all with scan flops, clock gates, 5% derate and 0.26 ns setup
 uncertainty. The routed loops of release 1.1 keep positive slack, but the
-acquisition state's path into beta is the engine's worst path at +0.034 ns
-(+0.790 ns in release 1.0): the default script's acquisition unit lost
-0.7 ns between the tree and the routed layout.
+acquisition state's path into beta is the engine's worst loop path at
++0.090 ns (+0.034 ns in the run of 19aaaf7, +0.790 ns in release 1.0): the
+path lost 0.48 ns between the tree and the routed layout. The same read
+puts ``load_wr_slot_reg/D`` at +0.040 ns, the engine's worst path under
+the flow's constraints; the sign-off run, with the port budgets of its own
+configuration, reads +0.090 ns.
 
 Release 1.0's power at the typical corner on the workload was 40.46 mW for
 the engine and 173.5 mW for the top, the engines included.
@@ -402,11 +408,31 @@ register while it is empty, the only time it can be filled, so that
 ``out_ready`` steers only the output register and the skid's valid flag
 (commit 19aaaf7). The outputs are unchanged and the locked bench passes.
 
+The release run of 19aaaf7 then passed both levels' sign-off, but the
+stricter antenna deck (``make antenna-strict``) found a cumulative ratio
+of 263.3 against 200 at the ``A_ADDR[8]`` gates inside both channel-store
+macros, on Metal3 and every layer above. OpenROAD's ``check_antennas`` read
+190.2 on that net: it counts none of the metal inside a macro, which the
+SRAM LEF states for each input pin as ``ANTENNAMAXAREACAR`` (72.8 for
+these pins, on Metal2), and the net had been routed anew behind a
+``sg13g2_buf_8`` 350 um away by the repair round, after the round's only
+search for gates near the rule. The round now adds each macro pin's own
+ratio in that search and searches again once its routes are done, with a
+diode beside each gate found and its net routed again, for up to three
+rounds (commit 9927617). Rerun on a copy of that run's engine build, the
+round found two SRAM pins near the rule before the repair (bank 2's
+``B_WEN`` and ``B_MEN`` at 174 and 176 of 200) and four gates after its
+routes (both ``A_ADDR[8]`` pins at 263.0, bank 1's ``A_ADDR[0]`` at 173.6
+and one buffer input); one routed round cleared them with no router
+marker, and the stricter deck found no marker in the engine's GDS. The
+final report read +0.090 ns setup and +0.024 ns hold, with 221 diodes and
+44,432 cells.
+
 Before and after
 ----------------
 
 Release 1.0 from its release run (commit ff4bf72), release 1.1 from its
-release run (commit 19aaaf7, ``runs/release_1.1.rst``). Timing is from the
+release run (commit 9927617, ``runs/release_1.1.rst``). Timing is from the
 whole sign-off runs, slow corner for setup and fast for hold.
 
 .. list-table::
@@ -429,12 +455,12 @@ whole sign-off runs, slow corner for setup and fast for hold.
      - 272,249 um2
    * - placed and routed cells
      - 52,426
-     - 44,425
+     - 44,432
      - 22,293
      - 12,314
    * - routed cell area
      - 776,404 um2
-     - 740,419 um2
+     - 740,457 um2
      - 592,418 um2
      - 453,673 um2
    * - die area
@@ -444,12 +470,12 @@ whole sign-off runs, slow corner for setup and fast for hold.
      - 8,733,121 um2
    * - worst setup slack
      - +0.072 ns
-     - +0.034 ns
+     - +0.090 ns
      - +0.095 ns
      - +0.250 ns
    * - worst hold slack
      - +0.045 ns
-     - +0.026 ns
+     - +0.024 ns
      - +0.049 ns
      - +0.049 ns
    * - power, typical corner, workload

@@ -307,7 +307,7 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 740,379
-   * - ``release_1.1`` (release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
+   * - ``release_1.1_first`` (first release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
      - 19aaaf7
      - both levels from RTL to GDS, whole sign-off runs and ``--release`` runs (all four SIGNOFF PASS), own checks (FAIL: strict antenna deck, and two checks that Icarus could not build), hand-off views read back
      - engine +0.034, top +0.250
@@ -316,3 +316,21 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 740,419, top 453,673
+   * - ``antenna_eco_trial`` (repair round with the macro pins' own ratios, on a copy of the first release run's engine build)
+     - 9927617 (engine ``12_eco`` onwards)
+     - engine repair round, final report, GDS, stricter antenna deck, whole sign-off run (SIGNOFF PASS, 30 checks)
+     - engine +0.090
+     - 0
+     - engine 0.024 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 740,457
+   * - ``release_1.1`` (release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
+     - 9927617
+     - both levels from RTL to GDS, whole sign-off runs and ``--release`` runs (all four SIGNOFF PASS), every own check (PASS), hand-off views read back, ``signoff: PASS``
+     - engine +0.090, top +0.250
+     - 0
+     - engine 0.024 ns, top 0.049 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 740,457, top 453,673

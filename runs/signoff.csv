@@ -2,19 +2,19 @@ name,figure,value
 pitta_engine,bench_cycles,48414
 pitta_engine,bench_frame_cycles,4331
 pitta_engine,bench_frame_interval_cycles,1083
-pitta_engine,cell_area_um2,740419
+pitta_engine,cell_area_um2,740457
 pitta_engine,core_area_um2,1.79503e+06
 pitta_engine,die_area_um2,1.85311e+06
 pitta_engine,excepted_endpoints,9930
 pitta_engine,exceptions,5
-pitta_engine,hold_slack_ns,0.025507
+pitta_engine,hold_slack_ns,0.024362
 pitta_engine,max_delays_ns,29.3475
 pitta_engine,period_ns,8.695
-pitta_engine,power_mw,39.403
-pitta_engine,setup_slack_ns,0.033824
+pitta_engine,power_mw,39.4041
+pitta_engine,setup_slack_ns,0.090371
 pitta_engine,synth_cells,36141
 pitta_engine,timed_endpoints,35433
-pitta_engine,wire_length_um,2.2497e+06
+pitta_engine,wire_length_um,2.24968e+06
 pitta_idd,bench_cycles,48414
 pitta_idd,bench_frame_cycles,4331
 pitta_idd,bench_frame_interval_cycles,1083
@@ -26,7 +26,7 @@ pitta_idd,exceptions,17
 pitta_idd,hold_slack_ns,0.049325
 pitta_idd,max_delays_ns,98.695
 pitta_idd,period_ns,8.695
-pitta_idd,power_mw,168.542
+pitta_idd,power_mw,168.546
 pitta_idd,setup_slack_ns,0.249948
 pitta_idd,synth_cells,7332
 pitta_idd,timed_endpoints,35700

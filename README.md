@@ -19,7 +19,7 @@ pictures` from the release 1.1 run's GDS.
 ## Targets
 
 The release 1.1 column comes from the release run of release 1.1: `make
-signoff RECORD=--record` from a fresh clone of commit 19aaaf7 into an empty
+signoff RECORD=--record` from a fresh clone of commit 9927617 into an empty
 build folder, followed by `signoff run --release` at both levels on the
 same build (`runs/release_1.1.rst`). The release 1.0 column is the
 baseline, from the release run of commit ff4bf72 (`runs/release_1.0.rst`).
@@ -27,26 +27,26 @@ The top's figures rest on the engine's abstract and timing model, as its
 sign-off does, and the flat-timing rows read both netlists with their
 parasitics.
 
-| Target | Limit | Release 1.1 (19aaaf7, release run) | Release 1.0 (ff4bf72, release run) |
+| Target | Limit | Release 1.1 (9927617, release run) | Release 1.0 (ff4bf72, release run) |
 |---|---|---|---|
-| Engine cells (synthesized, size check) | at most 38,000 (release 1.1), size bar 54,000 | 36,131 (44,425 placed and routed) | 43,791 (52,426) |
+| Engine cells (synthesized, size check) | at most 38,000 (release 1.1), size bar 54,000 | 36,131 (44,432 placed and routed) | 43,791 (52,426) |
 | Top cells (synthesized, size check) | at most 10,000 (release 1.1), size bar 30,000 | 7,285 (12,314 placed and routed) | 14,855 (22,293) |
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles |
 | Demapper turnaround | at most 8 cycles | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) | 6 cycles |
-| Engine setup, slow corner, routed and extracted | slack not negative | +0.034 ns (acquisition state to `beta[52]`) | +0.072 ns |
-| Engine hold, fast corner, routed and extracted | slack not negative | +0.026 ns | +0.045 ns |
+| Engine setup, slow corner, routed and extracted | slack not negative | +0.090 ns (acquisition state to `beta[52]`) | +0.072 ns |
+| Engine hold, fast corner, routed and extracted | slack not negative | +0.024 ns | +0.045 ns |
 | Top setup, slow corner, routed and extracted | slack not negative | +0.250 ns (`done_seen[0]` to the counter bank) | +0.095 ns |
 | Top hold, fast corner, routed and extracted | slack not negative | +0.049 ns | +0.049 ns |
 | `scan_en` in the shift mode, both edges | slack not negative | setup +21.9 ns (top) and +20.5 ns (engines), slow; hold +0.17 ns and +0.46 ns, fast | setup +20.4 ns (top) and +21.8 ns (engines); hold +0.39 ns and +0.70 ns |
-| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.034 ns (slow), hold +0.003 ns (fast) | setup +0.090 ns (slow), hold +0.027 ns (fast) |
+| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.090 ns (slow), hold +0.002 ns (fast) | setup +0.090 ns (slow), hold +0.027 ns (fast) |
 | Engine outline (goal) | die at most 1,904,000 um2, rectangle up to 1.5:1 | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), core 1,404.96 x 1,277.64 um | 1,903,476 um2: 1,442.88 x 1,319.22 um |
 | Top outline (goal) | die at most 8,952,000 um2, near-square | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), core 2,890.56 x 2,963.52 um | 8,951,059 um2: 2,945.28 x 3,039.12 um |
 | Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | 53.0% | 52.8% |
 | Top utilization on the scan-swapped netlist | none set | 29.9% | 39.3% |
 | Static IR drop | 1.5% per rail and level | engine 0.17% (2.01 mV, `VSS`), top 0.10% (1.23 mV, `VSS`); top fed only at the ends of its TopMetal2 straps 0.29% (3.54 mV, `VDD`) | engine 0.12%, top 0.11%; top fed at the strap ends 0.18% |
 | DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | clean |
-| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | 20 markers, ratio 263.3 at the `A_ADDR[6]` gates inside both channel-store macros (Metal3 to TopMetal2, seen in both GDS); listed in `signoff/pending` | no marker |
+| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | no marker in either GDS (20 markers in the first release run, of 19aaaf7, fixed in 9927617, see below) | no marker |
 | Global-route overflow | 0 | engine 0, top 0 | 0 and 0 |
 | Detailed-route markers | 0 | engine 0, top 0 | 0 and 0 |
 | Clock-pin slew | at most 150 ps | engine 129.0 ps, top 132.2 ps | engine 80.5 ps, top 92.3 ps |
@@ -54,7 +54,7 @@ parasitics.
 | Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | none in 16 netlists of both levels | none in 16 netlists |
 | Power, typical corner, workload | recorded against release 1.0 | engine 39.40 mW (-2.6%), top 168.5 mW (-2.9%, the engines included), estimates for the other corners | engine 40.46 mW, top 173.5 mW |
 | Hand-off views (`make handoff`) | every view written and read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back | 24 files, every one read back |
-| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top top SIGNOFF PASS (31 checks); own checks: all pass but the stricter antenna deck and the two that Icarus could not build on the top's RTL with the engine's netlist (see below) | engine SIGNOFF PASS (29 checks), top (30); with `--release`, 30 and 31 |
+| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` | engine SIGNOFF PASS (29 checks), top (30); with `--release`, 30 and 31 |
 
 The two levels' cells by unit, their cell area and the slack of the
 add-compare-select loops before and after are in `runs/area_recovery.rst`.
@@ -65,77 +65,77 @@ measured (estimates, see the integration notes).
 
 Release 1.1 is the area recovery of release 1.0, with no change of
 function, ports, cycle counts, clocks, modes or memories. Its release run
-is of commit 19aaaf7, and commit 2c9f2a9 rewrites one line of the
-collector's RTL that Icarus could not read (see Open below). The
-engine is synthesized with ABC's default script, as the top already was,
-which took it from 43,791 to 36,131 cells while every
-add-compare-select loop kept positive slack after the clock tree. The
-collector's four decision buffers became shift lanes, one lane for every
-sixteenth step, which needs no hold multiplexer, write decode or read
-multiplexer, and took the top's own logic from 14,855 to 7,285
-cells. A two-level tournament in the forward add-compare-select unit saved
-1,526 more cells but left its loop 0.165 ns after the tree, and it was not
-kept. The placement and repair changes that the smaller netlists needed
-(a 10 um macro halo in the engine, a placement density of 0.55 at the
-top, hold repair kept off the nets behind the engine's port buffers, a
-buffer behind an SRAM output near its capacitance limit, the bands taken
-off before the top's fill, and a skid register that `out_ready` no longer
-steers) are recorded with their causes in `runs/area_recovery.rst`.
+is of commit 9927617. The engine is synthesized with ABC's default script,
+as the top already was, which took it from 43,791 to 36,131 cells while
+every add-compare-select loop kept positive slack after the clock tree.
+The collector's four decision buffers became shift lanes, one lane for
+every sixteenth step, which needs no hold multiplexer, write decode or
+read multiplexer, and took the top's own logic from 14,855 to 7,285 cells.
+A two-level tournament in the forward add-compare-select unit saved 1,526
+more cells but left its loop 0.165 ns after the tree, and it was not kept.
+The placement and repair changes that the smaller netlists needed (a 10 um
+macro halo in the engine, a placement density of 0.55 at the top, hold
+repair kept off the nets behind the engine's port buffers, a buffer behind
+an SRAM output near its capacitance limit, the bands taken off before the
+top's fill, a skid register that `out_ready` no longer steers, and the
+antenna search of the engine's repair round below) are recorded with their
+causes in `runs/area_recovery.rst`.
 
-The release run built commit 19aaaf7 from a fresh clone into an empty build
-folder, at the flow's pinned four threads, and both levels passed their
-sign-off runs:
+The release run built commit 9927617 from a fresh clone into an empty build
+folder, at the flow's pinned four threads:
 
-    git clone <repository> pitta-idd && cd pitta-idd && git checkout 19aaaf7
+    git clone <repository> pitta-idd && cd pitta-idd && git checkout 9927617
     make signoff RECORD=--record
     signoff run signoff/pitta_engine.toml --release --out build/release_signoff/pitta_engine -j 4
     signoff run signoff/pitta_idd.toml --release --out build/release_signoff/pitta_idd -j 4
 
-`make signoff` took 8,481 s (2 h 21 min) on 15 cores and ended `signoff:
-FAIL in own-checks-netlist` (see below). The engine was routed and its
-views written in 66 minutes. The top's build (11 minutes) then ran beside
-the engine's whole sign-off run, and the own checks beside the top's, with
-the hand-off views last. Each `--release` run started as soon as its
-level's recorded run had ended, and took 1,050 s (engine) and 1,407 s
-(top). The run is recorded in `runs/release_1.1.rst`.
+`make signoff` took 9,254 s (2 h 34 min) on 15 cores and ended `signoff:
+PASS`. Each `--release` run started as soon as its level's recorded run had
+ended, and took about 1,150 s (engine) and 1,360 s (top). The run is
+recorded in `runs/release_1.1.rst`.
 
-Closed: both levels pass their whole sign-off runs and the release bars at
-every target that the sign-off command checks, and at the release 1.1 size
-targets. Flat timing in both modes, the scan flush, the four-state run of
-both netlists, the turnaround on the RTL and both netlists, utilization,
-TopMetal2 spacing, the withdrawn-shape search and the hand-off read-back
-pass. The
-engine's final flow report has no negative slack in any group, since
-`scan_en` now has the 20 ns shift budget in the engine's flow as in the
-top's, and the top's repair round puts diodes at the gates near the
-antenna rule, as the engine's does.
+Signed off: both levels pass their whole sign-off runs and the release
+bars at every target that the sign-off command checks, and at the release
+1.1 size targets. Every own check passes: flat timing in both modes, the
+scan flush, the four-state run and the turnaround on the RTL and on both
+netlists (the top's RTL with the engine's netlist included), utilization,
+TopMetal2 spacing, the stricter antenna deck on both GDS, the
+withdrawn-shape search and the hand-off read-back. The engine's final flow
+report has no negative slack in any group, since `scan_en` has the 20 ns
+shift budget in the engine's flow as in the top's, and the top's repair
+round puts diodes at the gates near the antenna rule, as the engine's
+does.
+
+A first release run, of commit 19aaaf7, passed both levels' sign-off but
+ended `signoff: FAIL in own-checks-netlist`, for two causes that 9927617
+fixes:
+- Icarus 13 could not build the top's RTL with the engine's netlist (a loop
+  variable indexing `dec_step[e][3:0]` in the collector), so
+  `four_state_sim` and `turnaround_monitor` did not run on that pair.
+  Commit 2c9f2a9 writes that line with constant indices; the registers and
+  logic are the same.
+- The stricter antenna deck found a ratio of 263.3 against 200 at the
+  `A_ADDR[8]` gates inside both channel-store macros (20 markers, Metal3
+  to TopMetal2, in both GDS). OpenROAD's checker had read 190.2: it counts
+  none of the metal inside a macro, which the SRAM LEF gives as
+  `ANTENNAMAXAREACAR` (72.8 for these pins), and the repair round had
+  routed the net anew after its only search for gates near the rule.
+  Commit 9927617 adds each macro pin's own ratio to that search and
+  searches again after the round's routes, with a diode beside each gate
+  found and its net routed again.
 
 Open and listed:
-- Release 1.1 is not signed off by the project's rule, since its release
-  run ended `signoff: FAIL in own-checks-netlist`, for the antenna markers
-  below and because Icarus 13 could not build the top's RTL with the
-  engine's netlist (a loop variable indexing `dec_step[e][3:0]` in the
-  collector), so `four_state_sim` and `turnaround_monitor` did not run on
-  that pair. Commit 2c9f2a9 writes that line with constant indices. On the
-  release build, with that RTL, both checks pass, signoff's `rtl` and
-  `equiv` checks pass the top's final netlist against it, and the locked
-  bench passes. A whole run of 2c9f2a9 has not been made. Both items stand
-  in `signoff/pending`.
-- The stricter antenna deck (`make antenna-strict`, an own check) finds
-  20 markers on the engine's GDS, which the top's GDS contains: a ratio of
-  263.3 against 200 at the `A_ADDR[6]` gates inside both channel-store
-  macros, on Metal3 to TopMetal2. The net already has three diodes, and
-  the SRAM LEF carries no gate area, so the flow's repair and the sign-off
-  `antenna` check see no fault there. Release 1.0 had no marker. No fix
-  has been made or run; the item stands in `signoff/pending`.
 - The engine stays above the architecture's estimate of 18,000 cells
   (about 14,400 cells in the three add-compare-select units, whose
   six-way parallel compare the loop needs, and 9,100 in the output unit).
   The top's own logic is below its estimate.
-- Little slack is left at a few places: engine setup +0.034 ns on the
-  acquisition state's path into the backward metrics, flat hold +0.003 ns
+- Little slack is left at a few places: engine setup +0.090 ns on the
+  acquisition state's path into the backward metrics, flat hold +0.002 ns
   at the fast corner, and clock-pin slew of 129.0 ps (engine) and
   132.2 ps (top) against 150 ps (80.5 and 92.3 ps in release 1.0).
+- The top's repair round has no search after its routes, as the engine's
+  now has; the top holds no macro with antenna figures, and the stricter
+  deck found no marker at the top's own gates in either release run.
 
 ## Release 1.0
 
