@@ -93,7 +93,7 @@ chip's timing adds only its own tree up to the pin.
      - ``reg_clk`` maximum
    * - slow, 1.08 V, 125 C
      - 3.05 ns
-     - 4.19 ns
+     - 4.20 ns
      - 0.38 ns
      - 0.41 ns
    * - typical, 1.20 V, 25 C

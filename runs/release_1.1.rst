@@ -245,8 +245,7 @@ IR drop with the supply fed at the strap ends
 
 ``make ir-edge-fed`` ran the top's ``power`` and ``ir`` checks again with
 ``VDD`` and ``VSS`` fed only at both ends of each TopMetal2 strap that
-spans the die, on a build identical to the release run's (the top's and
-the engine's final netlists and databases have the same checksums)::
+spans the die, on the release run's build once the run had ended::
 
     ir_edge_fed: VDD fed at 98 points, both ends of 49 straps
     ir_edge_fed: VSS fed at 98 points, both ends of 49 straps
