@@ -302,7 +302,8 @@ CI
 --
 
 CI on a fresh clone of 9927617 with an empty home folder ended ``ci: 13
-passed, 0 failed`` in 1,170 s, during the release run.
+passed, 0 failed`` in 1,170 s, during the release run. CI on 4e02cac, which
+holds these records, ended the same way in 1,148 s.
 
 Not run or not checked
 ----------------------
