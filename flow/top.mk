@@ -39,7 +39,7 @@ TOP_ENV := FLOW_DIR=$(TOP_FLOW) RESULT_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/
   SOUTH_BAND_UM=$(TOP_SOUTH_BAND_UM) NORTH_BAND_UM=$(TOP_NORTH_BAND_UM) PIN_SPAN_UM=$(TOP_PIN_SPAN_UM) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) THREADS=$(TOP_THREADS)
 TOP_OPENROAD := openroad -threads $(TOP_THREADS) -no_init -exit
-TOP_STAGE_DEPS := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE_VIEWS)
+TOP_STAGE_DEPS := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/bands.tcl flow/common/spares.tcl $(TOP_SDC) $(ENGINE_VIEWS)
 
 .PHONY: engine-abstract top-synth top-floorplan top-scan top-pdn top-global-place top-detail-place top-place \
   top-image early-top top-clean top-cts top-global-route top-detail-route top-fill top-eco top-final top-gds top-tm2 top-signoff
@@ -121,7 +121,7 @@ $(TOP_BUILD)/6_detail_place.odb: $(TOP_STAMPS)/6_detail_place
 	INPUT_ODB=$(TOP_BUILD)/5_global_place.odb $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/6_detail_place.tcl > $(TOP_BUILD)/logs/6_detail_place.log 2>&1
 
 # back end
-TOP_BACK_END_DEPS := $(TOP_FLOW)/back_end.tcl $(TOP_FLOW)/bands.tcl $(TOP_SDC) $(ENGINE_VIEWS) $(ENGINE_TREE_VIEWS)
+TOP_BACK_END_DEPS := $(TOP_FLOW)/back_end.tcl $(TOP_FLOW)/bands.tcl flow/common/clock_sinks.tcl $(TOP_SDC) $(ENGINE_VIEWS) $(ENGINE_TREE_VIEWS)
 TOP_RUN = start=$$(date +%s); INPUT_ODB=$(TOP_INPUT_$(basename $(notdir $@))) $(STAGE_ENV) $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/$(basename $(notdir $@)).tcl \
   > $(TOP_BUILD)/logs/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(basename $(notdir $@)).log; exit 1; }; \
   echo "$(basename $(notdir $@)): $$(($$(date +%s) - start)) s" > $(TOP_BUILD)/reports/$(basename $(notdir $@))_runtime.txt; \

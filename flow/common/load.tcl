@@ -3,8 +3,13 @@ source $common_dir/kit.tcl
 source $common_dir/memories.tcl
 source $common_dir/scan.tcl
 source $common_dir/report.tcl
+source $common_dir/spares.tcl
+source $common_dir/clock_sinks.tcl
 
 set_thread_count $::env(THREADS)
+
+# spare cells are dont_touch, and their supplies are connected when they are made
+suppress_message ODB 383
 set memories [read_memory_list $::env(MEMORIES)]
 
 proc used_memories {block} {

@@ -16,8 +16,9 @@ if {$chain_count != $scan_chains} {
   error "$chain_count scan_in ports, the plan has $scan_chains chains"
 }
 
-# scan flops by location
+# scan flops by location, spares apart
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
@@ -30,7 +31,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[is_spare $inst]} {
+    lappend spare_flops $entry
+  } else {
+    lappend flops $entry
+  }
 }
 set flop_count [llength $flops]
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
@@ -42,9 +48,6 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
-  if {$length > $chain_limit} {
-    error "chain $chain would hold $length flops, above $chain_limit"
-  }
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
@@ -68,6 +71,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   lappend chains $order
+}
+
+set chains [spare_flops_in_chains $chains $spare_flops $spare_chain_limit]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [llength [lindex $chains $chain]]
+  if {$length > $chain_limit} {
+    error "chain $chain would hold $length flops, above $chain_limit"
+  }
 }
 
 proc add_buffer {block master_name name x y} {
@@ -228,8 +239,12 @@ set listing [open $::env(ENGINE_DIR)/scan_chains.tsv w]
 puts $listing "chain\tposition\tinstance\tmaster\tx_um\ty_um"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
-  set line [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops, %.0f um from pin to pin" \
-    $chain $chain $chain [llength $order] [lindex $wire_um $chain]]
+  set spares 0
+  foreach inst $order {
+    incr spares [is_spare $inst]
+  }
+  set line [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops, %d of them spare, %.0f um from pin to pin" \
+    $chain $chain $chain [llength $order] $spares [lindex $wire_um $chain]]
   puts $line
   puts $report $line
   set position 0
@@ -244,7 +259,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 close $listing
-puts "scan: $flop_count flops in $chain_count chains, [llength [lindex $chains 0]] in the longest"
+set longest 0
+foreach order $chains {
+  set longest [expr {max($longest, [llength $order])}]
+}
+puts "scan: $flop_count flops and [llength $spare_flops] spare flops in $chain_count chains, $longest in the longest"
 
 detailed_placement
 estimate_parasitics -placement

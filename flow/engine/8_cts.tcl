@@ -223,67 +223,48 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "8_cts: $pulled SRAM read registers moved beside their source"
 
-# The tree builder hangs some registers on an upper branch up to 250 um away,
-# and the slew at the end of that wire breaks the clock pin limit. Such
-# registers get a buffer beside them, shared by the ones close together.
-# Clock gates are left alone, because a buffer ahead of the decoder's gate
-# delays most registers and moves the port budgets by 0.4 ns.
-proc buffer_far_clock_sinks {block reach master} {
-  set units [[$block getDb] getDbuPerMicron]
-  set far [dict create]
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {![is_flop [$inst getMaster]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$clock_pin getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $units} {
-      dict lappend far [$net getName] [list $clock_pin $x $y]
-    }
+# free-running registers
+# The registers on clk move behind a clock gate of their own, held open, so
+# that their branch is built and balanced as the gated ones are and needs no
+# chain of delay buffers. The SRAM clock pins stay on clk, where
+# advance_sram_clocks takes their delay buffers out.
+set db [ord::get_db]
+set clock_net [$block findNet clk]
+set free_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || ![is_flop [[$iterm getInst] getMaster]]} {
+    continue
   }
-  set count 0
-  dict for {net_name sinks} $far {
-    while {[llength $sinks] > 0} {
-      lassign [lindex $sinks 0] first first_x first_y
-      set group {}
-      set rest {}
-      foreach sink $sinks {
-        lassign $sink pin x y
-        if {[llength $group] < $::clock_cluster_size && abs($x - $first_x) + abs($y - $first_y) < $::clock_cluster_diameter * $units} {
-          lappend group $sink
-        } else {
-          lappend rest $sink
-        }
-      }
-      set sinks $rest
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $group {
-        lassign $sink pin x y
-        lappend pins [get_pins "[[$pin getInst] getName]/CLK"]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set location [list [expr {$sum_x / [llength $group] / $units}] [expr {$sum_y / [llength $group] / $units}]]
-      insert_buffer -buffer_cell $master -load_pins $pins -location $location \
-        -buffer_name clkbuf_sink_$count -net_name clknet_sink_$count
-      incr count
-    }
-  }
-  foreach net [$block getNets] {
-    if {[regexp {^clknet_sink_} [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  puts "8_cts: $count buffers ahead of far clock sinks"
+  lappend free_sinks $iterm
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
 }
+set free_x [expr {int($sum_x / [llength $free_sinks])}]
+set free_y [expr {int($sum_y / [llength $free_sinks])}]
+
+set free_gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] free_clock_gate]
+set free_tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] free_clock_tie]
+foreach inst [list $free_gate $free_tie] {
+  $inst setLocation $free_x $free_y
+  $inst setPlacementStatus PLACED
+}
+set free_enable [odb::dbNet_create $block free_clock_enable]
+[$free_tie findITerm [lindex $tie_high 1]] connect $free_enable
+[$free_gate findITerm GATE] connect $free_enable
+[$free_gate findITerm SCE] connect [$block findNet scan_en]
+[$free_gate findITerm CLK] connect $clock_net
+set free_clock [odb::dbNet_create $block free_clk]
+$free_clock setSigType CLOCK
+[$free_gate findITerm GCLK] connect $free_clock
+foreach iterm $free_sinks {
+  $iterm disconnect
+  $iterm connect $free_clock
+}
+detailed_placement
+puts "8_cts: [llength $free_sinks] registers behind free_clock_gate"
 
 # tree
 estimate_parasitics -placement
@@ -291,7 +272,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
-buffer_far_clock_sinks $block $clock_sink_reach $clock_sink_buffer
+puts "8_cts: [buffer_far_clock_sinks $block $clock_sink_reach $clock_sink_buffer] buffers ahead of far clock sinks"
 detailed_placement
 set clock_buffer_count [llength [get_cells -quiet clkbuf_*]]
 puts "8_cts: $clock_buffer_count clock buffers, [llength [get_cells -quiet clkload*]] dummy loads"

@@ -30,6 +30,15 @@ set chain_limit 1250
 # placement
 set place_density 0.65
 
+# spare groups
+set spare_row_pitch 110.0
+set spare_group_pitch 220.0
+set spare_channel_pitch 200.0
+set spare_shift 30.0
+set spare_reach 100.0
+set spare_flop_limit 48
+set spare_chain_limit 12
+
 # role, name pattern, master and orientation of each macro
 set macro_plan {
   slot0 {u_channel_store[./]u_slot0$} RM_IHPSG13_2P_512x32_c2_bm_bist R0

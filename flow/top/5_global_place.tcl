@@ -28,6 +28,59 @@ dict for {name band} $band_units {
   puts "$name: $members cells"
 }
 
+# spare groups, fixed ahead of placement
+# Band groups hold two flops each, and the two nearest the register port's
+# pins put theirs on reg_clk. Spine and gap groups are gate-only.
+lassign [spare_box_um $core] core_x0 core_y0 core_x1 core_y1
+set units [[ord::get_db] getDbuPerMicron]
+lassign [spare_box_um [[$block findInst u_engine0] getBBox]] e0x0 e0y0 e0x1 e0y1
+lassign [spare_box_um [[$block findInst u_engine1] getBBox]] e1x0 e1y0 e1x1 e1y1
+lassign [spare_box_um [[$block findInst u_engine2] getBBox]] e2x0 e2y0 e2x1 e2y1
+set clock_net [$block findNet clk]
+set register_clock_net [$block findNet reg_clk]
+set spare_pitch 220.0
+
+set pin_x 0.0
+set pins 0
+foreach port [$block getBTerms] {
+  if {[string match reg_* [$port getName]]} {
+    set pin_x [expr {$pin_x + [lindex [$port getFirstPinLocation] 1] / double($units)}]
+    incr pins
+  }
+}
+set pin_x [expr {$pin_x / $pins}]
+set north [spare_lattice [expr {$core_x0 + 60}] [expr {$e2y1 + 25}] $core_x1 [expr {$core_y1 - 10}] 110.0 $spare_pitch]
+set register_points [lrange [lsort -real -index 0 [lmap point $north {
+  list [expr {abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - ($e2y1 + $core_y1) / 2)}] {*}$point
+}]] 0 1]
+set register_points [lmap entry $register_points {lrange $entry 1 2}]
+
+set targets {}
+set index 0
+foreach point $register_points {
+  lappend targets [list [format spare_r%02d $index] {*}$point 2 $register_clock_net 30]
+  incr index
+}
+set index 0
+foreach point $north {
+  if {[lsearch -exact $register_points $point] < 0} {
+    lappend targets [list [format spare_n%02d $index] {*}$point 2 $clock_net 30]
+    incr index
+  }
+}
+set index 0
+foreach point [spare_lattice [expr {$core_x0 + 60}] [expr {$core_y0 + 12}] $core_x1 [expr {$e0y0 - 10}] 33.0 $spare_pitch] {
+  lappend targets [list [format spare_s%02d $index] {*}$point 2 $clock_net 30]
+  incr index
+}
+set index 0
+for {set y [expr {$e0y0 + 90}]} {$y < $e2y1} {set y [expr {$y + 180}]} {
+  lappend targets [list [format spare_p%02d $index] [expr {($e0x1 + $e1x0) / 2}] $y 0 NULL 30]
+  incr index
+}
+set placed [spare_groups_place $block $targets spare_f 100.0 [$block findNet scan_en]]
+spare_groups_report $block $placed $::env(REPORT_DIR)/5_spare_groups.txt
+
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 # scan chains: one per clock domain and band, each ordered in rows from the edge that holds its ports

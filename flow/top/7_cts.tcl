@@ -24,18 +24,24 @@ set branch_places [dict create \
   south [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 10.0]}] \
   spine [expr {([$south_west yMax] + [$north_west yMin]) / 2}] \
   north [expr {$north_band_bottom + [ord::microns_to_dbu 10.0]}]]
+
+# The bands' spare flops get branches of their own. They spread along the
+# whole band, and among the band's registers they drew its tree out to both
+# ends, which put the dispatcher's and collector's registers up to 1 ns late.
+dict set branch_places south_spare [dict get $branch_places south]
+dict set branch_places north_spare [dict get $branch_places north]
 set branch_nets [dict create]
 dict for {name y} $branch_places {
   set net [odb::dbNet_create $block clk_$name]
   $net setSigType CLOCK
   set root [odb::dbInst_create $block [$db findMaster $branch_root_buffer] clock_root_$name]
-  $root setLocation $spine_x $y
+  $root setLocation [expr {[string match *_spare $name] ? $spine_x + [ord::microns_to_dbu 20.0] : $spine_x}] $y
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $clock_net
   [$root findITerm X] connect $net
   dict set branch_nets $name $net
 }
-set branch_sinks [dict create south 0 spine 0 north 0]
+set branch_sinks [dict create south 0 spine 0 north 0 south_spare 0 north_spare 0]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal] || [string match clock_root_* [$inst getName]]} {
@@ -48,6 +54,9 @@ foreach iterm [$clock_net getITerms] {
     set branch north
   } else {
     set branch spine
+  }
+  if {[string match spare_* [$inst getName]] && $branch ne "spine"} {
+    append branch _spare
   }
   $iterm disconnect
   $iterm connect [dict get $branch_nets $branch]
@@ -112,6 +121,13 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "7_cts: $split clock nets split for fanout"
+
+# The builder moves a branch point that falls inside an engine to the nearest
+# channel. The spine's north branch then sat 300 um west of its registers
+# (132 ps at their clock pins), and the south band's spare flops hung on
+# buffers in the spine up to 1,400 um away. Only distance counts here,
+# since at the top the branch rule buffered 471 registers.
+puts "7_cts: [buffer_far_clock_sinks $block $clock_sink_reach $clock_sink_buffer 0] buffers ahead of far clock sinks"
 
 legalize -max_displacement $tree_displacement
 estimate_parasitics -placement

@@ -7,7 +7,11 @@ set corners {slow fast}
 set report_dir $::env(REPORT_DIR)
 set result_dir $::env(RESULT_DIR)
 source $::env(FLOW_DIR)/bands.tcl
+source $::env(FLOW_DIR)/../common/clock_sinks.tcl
 set_thread_count $::env(THREADS)
+
+# spare cells are dont_touch, and their supplies were connected when they were made
+suppress_message ODB 383
 
 # clock tree, with the kit's fanout limit of 8 on the leaves
 set branch_root_buffer sg13g2_buf_4
@@ -16,6 +20,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
+set clock_sink_reach 150
+set clock_sink_buffer sg13g2_buf_4
 set tree_displacement {1500 800}
 
 # repair

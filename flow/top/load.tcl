@@ -41,3 +41,7 @@ proc cell_summary {path} {
   puts [exec cat $path]
 }
 source $::env(FLOW_DIR)/bands.tcl
+source $::env(FLOW_DIR)/../common/spares.tcl
+
+# spare cells are dont_touch, and their supplies are connected when they are made
+suppress_message ODB 383
