@@ -78,6 +78,49 @@ foreach net {VDD VSS} {
 }
 puts "ci: supplies checked"
 
+# spare flops against the chain bound
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [$inst getMaster]]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
+}
+if {$chain_count != $scan_chains} {
+  fail "$chain_count scan_in ports, the plan has $scan_chains chains"
+} elseif {![info exists spare_flop_limit] || ![info exists spare_chain_limit]} {
+  fail "config.tcl sets no spare_flop_limit or spare_chain_limit"
+} else {
+  if {$spare_flops > $spare_flop_limit} {
+    fail "$spare_flops spare flops, above the limit of $spare_flop_limit"
+  }
+
+  # shared out as the stitch does: equal stripes, then ceil(n / chains) spares a chain from the south
+  set share [expr {int(ceil($spare_flops / double($chain_count)))}]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set regular [expr {$scan_flops / $chain_count + ($chain < $scan_flops % $chain_count ? 1 : 0)}]
+    set spares [expr {max(0, min($share, $spare_flops - $chain * $share))}]
+    set length [expr {$regular + $spares}]
+    puts "ci: chain $chain: $regular scan flops and $spares spare flops, $length of $chain_limit"
+    if {$spares > $spare_chain_limit} {
+      fail "chain $chain would take $spares spare flops, above $spare_chain_limit"
+    }
+    if {$length > $chain_limit} {
+      fail "chain $chain would hold $length flops, above $chain_limit"
+    }
+  }
+  puts "ci: $scan_flops scan flops and $spare_flops spare flops (limit $spare_flop_limit) over $chain_count chains"
+}
+
 if {$failures > 0} {
   error "$failures ci checks failed"
 }
