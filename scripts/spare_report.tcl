@@ -486,7 +486,7 @@ foreach cell $logic {
     }
   }
   if {$distance > $reach} {
-    lappend beyond [list $name $distance $group]
+    lappend beyond [list $name $distance $group $x $y]
   }
 }
 set search_ms [expr {[clock milliseconds] - $start}]
@@ -502,10 +502,34 @@ foreach {set_name label} {logic {logic cells} registers {registers (flops and la
     [expr {$reach_worst($set_name) / double($units)}] $worst_name($set_name) $worst_group($set_name) \
     [expr {$reach_sum($set_name) / $reach_count($set_name) / $units}]]
 }
-note [format "  %d logic cells beyond %s um, nearest-group search %d ms" [llength $beyond] $reach_um $search_ms]
+# Global placement leaves cells over the SRAM keep-outs and under partial
+# blockages, which legalization clears, so such cells are flagged apart.
+set blocked_boxes $kept_out
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc over_blockage {x y} {
+  foreach box $::blocked_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set covered 0
+foreach entry $beyond {
+  incr covered [over_blockage {*}[lrange $entry 3 4]]
+}
+note [format "  %d logic cells beyond %s um, %d of them over a macro or a blockage; nearest-group search %d ms" \
+  [llength $beyond] $reach_um $covered $search_ms]
 foreach entry [lrange [lsort -integer -decreasing -index 1 $beyond] 0 9] {
-  lassign $entry name distance group
-  note [format "    %s %.2f um from %s" $name [expr {$distance / double($units)}] $group]
+  lassign $entry name distance group x y
+  note [format "    %s %.2f um from %s%s" $name [expr {$distance / double($units)}] $group \
+    [expr {[over_blockage $x $y] ? ", over a macro or a blockage" : ""}]]
 }
 note ""
 
