@@ -40,6 +40,7 @@ ENGINE_ODB ?= $(if $(wildcard $(ENGINE)/final.odb),$(ENGINE)/final.odb,$(ENGINE)
 
 -include flow/top.mk
 -include flow/signoff.mk
+-include flow/spares.mk
 
 # release set-up
 release: $(MEMORIES)
@@ -247,7 +248,7 @@ loop-slack: $(ENGINE)/6_detail_place.odb
 ci:
 	scripts/ci.sh
 
-ci-engine-place: $(ENGINE)/5_global_place.odb test-withdrawn test-floorplan
+ci-engine-place: $(ENGINE)/5_global_place.odb test-withdrawn test-floorplan test-spare-chains
 	$(OPENROAD) flow/engine/ci_checks.tcl > $(ENGINE)/ci_checks.log 2>&1 || (tail -30 $(ENGINE)/ci_checks.log; exit 1)
 	@$(CHECK_LOG) $(ENGINE)/ci_checks.log
 	@grep "^ci:" $(ENGINE)/ci_checks.log

@@ -49,7 +49,7 @@ signoff-run-top:
 own-checks-netlist:
 	@status=0; failed=; \
 	for target in flat-timing flat-timing-tight flat-timing-scan-en-held scan-shift four-state-engine four-state-netlist turnaround-engine \
-	  turnaround-netlist utilization tm2-spacing antenna-strict check-withdrawn-all; do \
+	  turnaround-netlist utilization tm2-spacing antenna-strict check-withdrawn-all spare-report-engine spare-report-top test-spare-report; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks-netlist: PASS"; else echo "own-checks-netlist: FAIL in$$failed"; fi; \
@@ -192,6 +192,8 @@ pictures:
 	@mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) flow/common/routed_picture.py $(dir $(ENGINE_FINAL))final.gds pitta_engine $(PICTURE_DIR)/engine_routed.png
 	$(PYTHON_EXE) flow/common/routed_picture.py $(TOP_GDS) pitta_idd $(PICTURE_DIR)/top_routed.png
+	$(PYTHON_EXE) flow/common/routed_picture.py $(dir $(ENGINE_FINAL))final.gds pitta_engine $(PICTURE_DIR)/engine_spares.png \
+	  --marks $(dir $(ENGINE_FINAL))reports/5_spare_groups.txt
 
 # The top's power and IR drop with VDD and VSS fed only at both ends of each TopMetal2 strap, as a chip
 # grid that abuts the block's east and west edges feeds it. The feed points are found on the final

@@ -23,6 +23,8 @@ MEMORY_BRIGHTNESS = -120
 WIRE_BRIGHTNESS = -100
 ROW_BRIGHTNESS = -60
 GRID_WIDTH = 1.0
+MARK_COLOR = 0xFF40FF
+MARK_GROWTH = 6.0
 
 
 def fail(message):
@@ -41,11 +43,12 @@ parser.add_argument("png")
 parser.add_argument("--lyp")
 parser.add_argument("--size", type=int, default=800)
 parser.add_argument("--colors", type=int, default=64)
+parser.add_argument("--marks", help="boxes to mark, one 'name x0 y0 x1 y1 ...' line each, in um")
 options = parser.parse_args()
 
 platform_dir = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
 lyp = options.lyp or os.path.join(platform_dir, "sg13g2.lyp")
-for path in (options.gds, lyp):
+for path in (options.gds, lyp) + ((options.marks,) if options.marks else ()):
     if not os.path.isfile(path):
         fail(f"missing input {path}")
 
@@ -158,6 +161,30 @@ for name, brightness in (("logic", 0), ("rows", ROW_BRIGHTNESS)):
     properties.frame_brightness = brightness
     properties.visible = True
     view.insert_layer(view.begin_layers(), properties)
+
+# marked boxes, such as the spare groups, drawn enlarged so that each shows at the picture's scale
+if options.marks:
+    marks = layout.layer(db.LayerInfo("marks"))
+    count = 0
+    with open(options.marks) as listing:
+        for line in listing:
+            fields = line.split()
+            if len(fields) < 5:
+                continue
+            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+            top.shapes(marks).insert(db.DBox(x0, y0, x1, y1).enlarged(MARK_GROWTH))
+            count += 1
+    if count == 0:
+        fail(f"no box in {options.marks}")
+    properties = lay.LayerPropertiesNode()
+    properties.source = "marks@1"
+    properties.name = "marks"
+    properties.fill_color = MARK_COLOR
+    properties.frame_color = MARK_COLOR
+    properties.dither_pattern = 0
+    properties.visible = True
+    view.insert_layer(view.end_layers(), properties)
+    print(f"routed_picture: {count} boxes marked from {options.marks}")
 
 properties = lay.LayerPropertiesNode()
 properties.assign(styles[METAL5])

@@ -16,6 +16,17 @@ review are in `doc/`, the run records in `runs/`. A picture of the routed
 engine is in `runs/engine_routed.png`. Both pictures are drawn by `make
 pictures` from the release 1.1 run's GDS.
 
+## Release 1.2, in progress
+
+Release 1.2 puts spare cells into the base of both levels: groups of gates,
+delay cells, antenna diodes and scan flops, fixed on a staggered grid ahead
+of global placement, so that a later change can be made in the metal and
+via layers alone. It also buffers the clock sinks that the tree builder
+leaves on long branches, gives the engine's free-running registers a held
+clock gate of their own, and takes the ECO path through a trial change at
+each level. Until its release run is signed off, the figures below remain
+those of release 1.1, and `main` builds the release 1.2 candidate.
+
 ## Targets
 
 The release 1.1 column comes from the release run of release 1.1: `make
