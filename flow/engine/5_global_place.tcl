@@ -8,9 +8,16 @@ set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 lassign [box_um [[find_macro $block {u_channel_store[./]u_slot1$} RM_IHPSG13_2P_512x32_c2_bm_bist] getBBox]] s1x0 s1y0 s1x1 s1y1
 lassign [box_um [[find_macro $block {u_channel_store[./]u_slot0$} RM_IHPSG13_2P_512x32_c2_bm_bist] getBBox]] s0x0 s0y0 s0x1 s0y1
+
+# The grid keeps out of the channel store's channel, which carries its read
+# data. Two full groups that landed there put 361 overflows over slot 0.
 set points {}
 foreach point [spare_lattice [expr {$core_x0 + $spare_row_pitch / 2}] [expr {$core_y0 + $spare_row_pitch / 2}] \
     $core_x1 $core_y1 $spare_row_pitch $spare_group_pitch] {
+  lassign $point x y
+  if {$x < $s1x1 + $macro_halo && $y > $s1y1 - $spare_shift && $y < $s0y0 + $spare_shift} {
+    continue
+  }
   if {[spare_point_free $block {*}$point 1 $spare_shift]} {
     lappend points $point
   }
