@@ -9,15 +9,19 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 lassign [box_um [[find_macro $block {u_channel_store[./]u_slot1$} RM_IHPSG13_2P_512x32_c2_bm_bist] getBBox]] s1x0 s1y0 s1x1 s1y1
 lassign [box_um [[find_macro $block {u_channel_store[./]u_slot0$} RM_IHPSG13_2P_512x32_c2_bm_bist] getBBox]] s0x0 s0y0 s0x1 s0y1
 
-# The grid keeps out of the channel store's channel, which carries its read
-# data. Two full groups that landed there put 361 overflows over slot 0.
+# Gate-only groups go along the channel store's channel first, so that no
+# group of the grid lands there with a flop. Two such groups put 361
+# global-route overflows over slot 0, and their grid points are left out.
+set targets {}
+set index 0
+for {set x [expr {$core_x0 + $spare_channel_pitch / 2}]} {$x < $s1x1} {set x [expr {$x + $spare_channel_pitch}]} {
+  lappend targets [list [format spare_c%02d $index] $x [expr {($s1y1 + $s0y0) / 2}] 0 NULL 20]
+  incr index
+}
+
 set points {}
 foreach point [spare_lattice [expr {$core_x0 + $spare_row_pitch / 2}] [expr {$core_y0 + $spare_row_pitch / 2}] \
     $core_x1 $core_y1 $spare_row_pitch $spare_group_pitch] {
-  lassign $point x y
-  if {$x < $s1x1 + $macro_halo && $y > $s1y1 - $spare_shift && $y < $s0y0 + $spare_shift} {
-    continue
-  }
   if {[spare_point_free $block {*}$point 1 $spare_shift]} {
     lappend points $point
   }
@@ -28,18 +32,10 @@ for {set flop 0} {$flop < $flop_count} {incr flop} {
   lappend with_flop [expr {int($flop * [llength $points] / double($flop_count))}]
 }
 set clock_net [$block findNet clk]
-set targets {}
 set index 0
 foreach point $points {
   set flops [expr {[lsearch $with_flop $index] >= 0 ? 1 : 0}]
   lappend targets [list [format spare_g%02d $index] {*}$point $flops $clock_net $spare_shift]
-  incr index
-}
-
-# gate-only groups along the channel store's channel
-set index 0
-for {set x [expr {$core_x0 + $spare_channel_pitch / 2}]} {$x < $s1x1} {set x [expr {$x + $spare_channel_pitch}]} {
-  lappend targets [list [format spare_c%02d $index] $x [expr {($s1y1 + $s0y0) / 2}] 0 NULL 20]
   incr index
 }
 
