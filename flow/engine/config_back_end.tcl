@@ -49,6 +49,23 @@ proc load_corners {odb} {
     }
   }
   read_constraints
+  read_slow_rc
+}
+
+# The slow extraction scales the kit's nominal capacitance by 1.12, and the
+# estimates of the slow corner are scaled alike, so that repair before the
+# extraction sees the wire load of sign-off. The fast corner stays nominal:
+# scaled by 0.88 at the route, hold repair put a delay cell on ld_valid at
+# the port, which cost load_wr_slot_reg 0.5 ns of setup.
+proc read_slow_rc {} {
+  set scale [dict get $::capacitance_scale slow]
+  set channel [open $::rc_file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(set_layer_rc|set_wire_rc) (.*) -capacitance (\S+)$} $line -> command options capacitance]} {
+      $command {*}$options -capacitance [expr {$capacitance * $scale}] -corner slow
+    }
+  }
+  close $channel
 }
 
 # The tree's arrivals move every port budget, so the SDC is read again once
