@@ -4,13 +4,17 @@ source $::env(FLOW_DIR)/engine/config_back_end.tcl
 load_corners $::env(LOOP_ODB)
 source $::env(FLOW_DIR)/common/layers.tcl
 
+# The port budgets are set from the mean clock arrival when the constraints
+# are read, so the routed layout's parasitics come first.
+if {[info exists ::env(LOOP_SPEF)]} {
+  read_spef -corner slow $::env(LOOP_SPEF)
+}
+
 # after the tree, clocks are propagated as in the later stages
 if {$::env(LOOP_TREE)} {
   read_constraints_after_tree
 }
-if {[info exists ::env(LOOP_SPEF)]} {
-  read_spef -corner slow $::env(LOOP_SPEF)
-} else {
+if {![info exists ::env(LOOP_SPEF)]} {
   estimate_parasitics -placement
 }
 
