@@ -61,44 +61,48 @@ puts "12_eco: $port_buffers input buffers"
 # An SRAM input within 10% of its slew limit gets a buffer beside the macro,
 # shared by the pins of its net. Repair on these estimates left such pins of
 # the channel store 2% to 10% over the limit after the route.
-set units [[$block getDb] getDbuPerMicron]
-set near [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {CLK$} [[$iterm getMTerm] getName]]} {
+proc buffer_sram_inputs {block limit prefix} {
+  set units [[$block getDb] getDbuPerMicron]
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] > 0.9 * $sram_input_slew_limit} {
-      dict lappend near [[$iterm getNet] getName] [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {CLK$} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > 0.9 * $limit} {
+        dict lappend near [[$iterm getNet] getName] [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
     }
   }
-}
-set sram_buffers 0
-dict for {net_name pins} $near {
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads {}
-  foreach entry $pins {
-    lassign $entry pin x y
-    lappend loads $pin
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set count 0
+  dict for {net_name pins} $near {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads {}
+    foreach entry $pins {
+      lassign $entry pin x y
+      lappend loads $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]] \
+      -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+    incr count
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-    -location [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]] \
-    -buffer_name sram_buffer_$sram_buffers -net_name sram_net_$sram_buffers
-  incr sram_buffers
+  return $count
 }
-puts "12_eco: $sram_buffers buffers ahead of SRAM inputs"
+puts "12_eco: [buffer_sram_inputs $block $sram_input_slew_limit sram] buffers ahead of SRAM inputs"
 
 # An SRAM output whose net is within 10% of the pin's 64 fF limit gets a
 # buffer beside the macro, which then drives the net. Bank 1's A_DOUT[15]
 # read 64.7 fF once extracted after a repair round that had left it alone.
 set sram_output_cap_limit 64e-15
+set units [[$block getDb] getDbuPerMicron]
 set output_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -166,6 +170,14 @@ set_dont_use $hold_cells
 foreach net $input_nets {
   $net setDoNotTouch 0
 }
+
+# The repair's own slew buffers can leave an SRAM input on a long wire
+# behind a sg13g2_buf_1: bank 2's A_REN and A_MEN read 0.975 ns against
+# 0.595 at sign-off, from a load_slew buffer 300 um away. The inputs are
+# therefore searched again once the repair is done, on the placement
+# estimate, since the nets that the repair made have no parasitics.
+estimate_parasitics -placement
+puts "12_eco: [buffer_sram_inputs $block $sram_input_slew_limit sram_repair] buffers ahead of SRAM inputs after the repair"
 
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move in legalization and the routing around them stays valid, and
