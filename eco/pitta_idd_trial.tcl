@@ -1,8 +1,8 @@
 # Sticky decision overrun of engine 2 onto spares of the north band, read
 # on STATUS bit 8 through a spare mux2 wired as an OR with in_frame.
 
-set capture_flop [$block findInst {u_collector.capture_valid[2]_reg}]
-set full_flop [$block findInst {u_collector.buffer_full[2]_reg}]
+set capture_flop [$block findInst {u_collector.capture_valid\[2\]_reg}]
+set full_flop [$block findInst {u_collector.buffer_full\[2\]_reg}]
 set in_frame [$block findNet north_in_frame]
 if {$capture_flop eq "NULL" || $full_flop eq "NULL" || $in_frame eq "NULL"} {
   error "the collector's flops of engine 2 or north_in_frame are missing"
@@ -47,8 +47,14 @@ eco_connect $next Y $next_net
 eco_connect $flop D $next_net
 eco_connect $flop RESET_B $reset_net
 
-# in_frame reaches the status read through buffers, and the mux goes at its one gate
-set loads [eco_tree_loads $in_frame]
+# in_frame reaches the status read through buffers, and the mux goes at its
+# one gate. The scan chain that it also feeds is left as it is.
+set loads {}
+foreach load [eco_tree_loads $in_frame] {
+  if {[[$load getMTerm] getName] ne "SCD"} {
+    lappend loads $load
+  }
+}
 if {[llength $loads] != 1} {
   error "north_in_frame reaches [llength $loads] gates, not the status read alone"
 }

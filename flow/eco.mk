@@ -9,7 +9,7 @@ ECO_ENGINE := $(ECO_TRIAL)/pitta_engine
 ECO_TOP := $(ECO_TRIAL)/pitta_idd
 ECO_THREADS := 4
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_init -exit
-ECO_SCRIPTS := scripts/eco_apply.tcl flow/common/eco.tcl flow/common/eco_metal.tcl
+ECO_SCRIPTS := scripts/eco_rounds.sh scripts/eco_apply.tcl scripts/eco_check.tcl flow/common/eco.tcl flow/common/eco_metal.tcl
 
 .PHONY: eco-trial-engine eco-trial-top eco-trial-engine-build eco-trial-top-build eco-trial-flat-timing eco-trial-clean
 
@@ -54,18 +54,16 @@ $(ECO_TOP)/synth/1_synth.v: $(ECO_TOP)/design.json flow/top/1_synth.tcl
 $(ECO_ENGINE)/12_eco.odb: $(ECO_ENGINE_BASE)/final.odb eco/pitta_engine_trial.tcl $(ECO_SCRIPTS)
 	mkdir -p $(ECO_ENGINE)/base $(ECO_ENGINE)/reports
 	cp $(ECO_ENGINE_BASE)/final.odb $(ECO_ENGINE)/base/final.odb
+	rm -f $(ECO_ENGINE)/reports/eco_*
 	BASE_DIR=$(ECO_ENGINE)/base ECO_DIR=$(ECO_ENGINE) ECO_MAPPING=eco/pitta_engine_trial.tcl ECO_STAGE=12_eco \
-	  THREADS=$(ECO_THREADS) $(ECO_OPENROAD) scripts/eco_apply.tcl > $(ECO_ENGINE)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_ENGINE)/eco.log; exit 1; }
-	@grep -h "^eco:" $(ECO_ENGINE)/eco.log
+	  THREADS=$(ECO_THREADS) scripts/eco_rounds.sh
 
 $(ECO_TOP)/11_eco.odb: $(ECO_TOP_BASE)/final.odb eco/pitta_idd_trial.tcl $(ECO_SCRIPTS)
 	mkdir -p $(ECO_TOP)/base $(ECO_TOP)/reports
 	cp $(ECO_TOP_BASE)/final.odb $(ECO_TOP)/base/final.odb
+	rm -f $(ECO_TOP)/reports/eco_*
 	BASE_DIR=$(ECO_TOP)/base ECO_DIR=$(ECO_TOP) ECO_MAPPING=eco/pitta_idd_trial.tcl ECO_STAGE=11_eco \
-	  THREADS=$(ECO_THREADS) $(ECO_OPENROAD) scripts/eco_apply.tcl > $(ECO_TOP)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
-	@grep -h "^eco:" $(ECO_TOP)/eco.log
+	  THREADS=$(ECO_THREADS) scripts/eco_rounds.sh
 
 # the flow's own final stages; fill stays as the base placed it
 $(ECO_ENGINE)/final.odb: $(ECO_ENGINE)/12_eco.odb

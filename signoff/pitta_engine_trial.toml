@@ -65,11 +65,12 @@ synth = "$eco_build/synth/1_synth.v"
 odb = "$eco_build/final.odb"
 gds = "$eco_build/final.gds"
 
-# Spares change only their connections, and the changed nets are routed on Metal2 to Metal4.
+# Spares change only their connections. The changed nets are routed again on Metal2 to Metal4 and lose
+# their old wires on every layer, Metal5 included, so the layers held whole are those above.
 [frozen]
 start = "$eco_build/base/final.odb"
 keep = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # The loader frames by count, so the frame mark on the last symbol drives no logic.
 [[allow]]

@@ -218,6 +218,9 @@ proc eco_spare {block master x y {purpose ""} {away {}}} {
     if {[info exists ::eco_excluded] && [lsearch -exact $::eco_excluded [$inst getName]] >= 0} {
       continue
     }
+    if {[lsearch -exact -index 0 $::eco_spares_used [$inst getName]] >= 0} {
+      continue
+    }
     lassign [eco_centre $inst] cx cy
     if {[llength $away] == 3} {
       lassign $away ax ay min_um
@@ -352,13 +355,16 @@ proc eco_clock_root {net} {
   return ""
 }
 
-# Manhattan length of a net's wire, as the router left it, in um
+# length of a net's wire, the longer side of each segment summed, in um
 proc eco_wire_um {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0.0
+  set total 0
+  foreach shape [eco_wire_text $net] {
+    if {[llength $shape] == 5} {
+      lassign $shape layer x0 y0 x1 y1
+      incr total [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
   }
-  return [eco_um [$wire getLength]]
+  return [eco_um $total]
 }
 
 # Worst antenna ratio of each gate pin on a net, as {pin layer ratio required},
@@ -386,7 +392,7 @@ proc eco_pin_ratios {net_name report internal} {
     if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)$} $line -> required]} {
       if {$required > 0} {
         set total [expr {$required < 1000 ? $cumulative + $inside : $cumulative}]
-        if {![dict exists $worst $pin_name] || $total / $required > [lindex [dict get $worst $pin_name] 2] / [lindex [dict get $worst $pin_name] 3]} {
+        if {![dict exists $worst $pin_name] || $total / $required > [lindex [dict get $worst $pin_name] 1] / [lindex [dict get $worst $pin_name] 2]} {
           dict set worst $pin_name [list $layer $total $required]
         }
       }
@@ -416,10 +422,28 @@ proc eco_route {block nets drc_report} {
   }
   set held [eco_hold_nets $block $nets]
   global_route -verbose
-  # The base's access points are kept. Computing them again on the routed
-  # database stopped the router as it wrote them back (a crash in
-  # dbITerm::setAccessPoint).
-  detailed_route -no_pin_access -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
+
+  # The base's access points are cleared, and the router finds them again.
+  # The spares' open outputs have none, and with the others in place the
+  # router stopped as it wrote its own back (dbITerm::setAccessPoint).
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+  detailed_route -droute_end_iter $::route_end_iteration -output_drc $drc_report -verbose 1
   eco_release_held $held
   set markers 0
   if {[file exists $drc_report]} {
