@@ -55,6 +55,7 @@ eco_connect $next Y $next_net
 
 # the flop keeps its clock, scan enable and chain
 eco_connect $flop D $next_net
+set reset_net [eco_leaf_net $reset_net $flop_x $flop_y]
 eco_connect $flop RESET_B $reset_net
 
 eco_connect $mux S $flag

@@ -45,6 +45,7 @@ eco_connect $next Y $next_net
 
 # the flop keeps its clock, scan enable and chain
 eco_connect $flop D $next_net
+set reset_net [eco_leaf_net $reset_net $flop_x $flop_y]
 eco_connect $flop RESET_B $reset_net
 
 # in_frame reaches the status read through buffers, and the mux goes at its

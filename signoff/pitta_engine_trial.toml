@@ -72,8 +72,4 @@ start = "$eco_build/base/final.odb"
 keep = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# The loader frames by count, so the frame mark on the last symbol drives no logic.
-[[allow]]
-what = "unread_input"
-names = ["ld_last"]
-reason = "the loader closes a frame at symbol 511 by its own count; ld_last is redundant with it and is checked by an RTL assertion in simulation"
+# The release's [[allow]] of ld_last as an unread input is left out: the trial's frame-mark error reads it.

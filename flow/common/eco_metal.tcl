@@ -453,3 +453,39 @@ proc eco_route {block nets drc_report} {
   }
   return $markers
 }
+
+# the first net of the buffer tree that a net belongs to
+proc eco_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [eco_is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return $net
+    }
+    set net $next
+  }
+  return $net
+}
+
+# The net of a buffer tree nearest a point that can take one more load
+# within the kit's fanout limit of 8.
+proc eco_leaf_net {net x y} {
+  set open {}
+  foreach member [eco_buffer_tree [eco_tree_root $net]] {
+    set loads 0
+    foreach iterm [$member getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads < 8} {
+      lappend open $member
+    }
+  }
+  if {[llength $open] == 0} {
+    error "no net of the tree of [$net getName] can take another load"
+  }
+  return [eco_nearest_net $open $x $y]
+}
