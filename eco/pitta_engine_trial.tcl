@@ -22,13 +22,25 @@ if {$anchor eq "" || $reset_net eq "NULL"} {
 }
 lassign $anchor anchor_x anchor_y
 
-# flag flop and its gates, nearest the frame-end logic
+# The flag's next-state gates go beside the frame-end logic, so that
+# frame_end takes no long branch: at the flop, 365 um away on the trial's
+# base, its and4 lost 0.3 ns and load_wr_slot missed setup by 0.027 ns.
 set flop [eco_spare $block sg13g2_sdfrbpq_1 $anchor_x $anchor_y "mark_error flop"]
 lassign [eco_centre $flop] flop_x flop_y
 set flag [[$flop findITerm Q] getNet]
-set nand [eco_spare $block sg13g2_nand2_2 $flop_x $flop_y "ld_valid and ld_last"]
 set invert [eco_spare $block sg13g2_inv_2 $flop_x $flop_y "mark_error inverted"]
-set next [eco_spare $block sg13g2_o21ai_1 $flop_x $flop_y "mark_error next state"]
+set next [eco_spare $block sg13g2_o21ai_1 $anchor_x $anchor_y "mark_error next state"]
+lassign [eco_centre $next] next_x next_y
+set nand [eco_spare $block sg13g2_nand2_2 $next_x $next_y "ld_valid and ld_last"]
+
+# The next state crosses to the flop on a buffer: driven by the o21ai alone
+# it missed setup by 0.167 ns on the trial's base (0.63 ns of slew at D).
+set carry [eco_spare $block sg13g2_buf_4 $next_x $next_y "mark_error next state to the flop"]
+
+# ld_valid and ld_last come straight from the ports, whose budget leaves
+# their first flop no hold time (-0.048 ns at the fast corner on the trial's
+# base), so they pass a spare delay cell.
+set delay [eco_spare $block sg13g2_dlygate4sd3_1 $next_x $next_y "ld_valid and ld_last held"]
 
 # The mux is taken at least 250 um from the pin, so that the new net into
 # the SRAM's address is long enough to need the spare diode.
@@ -42,16 +54,22 @@ eco_connect $nand A $valid
 eco_connect $nand B [$block findNet ld_last]
 set both [eco_new_net $block eco_mark_valid_last_n]
 eco_connect $nand Y $both
+eco_connect $delay A $both
+set both_held [eco_new_net $block eco_mark_valid_last_held]
+eco_connect $delay X $both_held
 
 eco_connect $invert A $flag
 set flag_n [eco_new_net $block eco_mark_error_n]
 eco_connect $invert Y $flag_n
 
-eco_connect $next A1 $both
+eco_connect $next A1 $both_held
 eco_connect $next A2 $frame_end
 eco_connect $next B1 $flag_n
+set next_local [eco_new_net $block eco_mark_error_next_local]
+eco_connect $next Y $next_local
+eco_connect $carry A $next_local
 set next_net [eco_new_net $block eco_mark_error_next]
-eco_connect $next Y $next_net
+eco_connect $carry X $next_net
 
 # the flop keeps its clock, scan enable and chain
 eco_connect $flop D $next_net

@@ -74,19 +74,30 @@ set macro_ratios {}
 if {[info exists ::env(MEMORIES)] && [file readable $::env(MEMORIES)]} {
   set macro_ratios [eco_macro_ratios [read_memory_list $::env(MEMORIES)]]
 }
+# No diode can be added, so a gate near the rule takes a spare group's own.
+# So does an SRAM input on a net of over 250 um, whatever the checker reads:
+# the checker read 190 of 200 at the channel store's A_ADDR[8] where the GDS
+# gave 263 (flow/engine/12_eco.tcl).
 set channel [open $report_dir/eco_antenna_$round.txt w]
 foreach name $names {
-  if {[$block findNet $name] eq "NULL"} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
+  set guarded 0
+  foreach iterm [$net getITerms] {
+    if {[string match spare_*_antennanp_* [[$iterm getInst] getName]]} {
+      set guarded 1
+    }
+  }
+  set long [expr {[eco_wire_um $net] > 250.0}]
   foreach entry [eco_pin_ratios $name $report_dir/eco_antenna_net.rpt $macro_ratios] {
     lassign $entry pin layer ratio required
     puts $channel [format "%s\t%s\t%s\t%.1f\t%.0f" $pin $name $layer $ratio $required]
-
-    # No diode can be added, so a gate near the rule takes a spare group's own.
-    if {$ratio > (1.0 - $antenna_margin / 100.0) * $required} {
+    set macro [[[$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]] getMaster] isBlock]
+    if {$ratio > (1.0 - $antenna_margin / 100.0) * $required || ($macro && $long && !$guarded)} {
       lappend next [list diode $name $pin]
-      puts [format "eco: %s at %.1f of %.0f on %s" $pin $ratio $required $layer]
+      puts [format "eco: %s at %.1f of %.0f on %s, net of %.0f um" $pin $ratio $required $layer [eco_wire_um $net]]
     }
   }
 }

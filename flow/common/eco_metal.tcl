@@ -389,7 +389,7 @@ proc eco_pin_ratios {net_name report internal} {
     if {[regexp {^Cumulative area ratio: +(\S+)$} $line -> cumulative]} {
       continue
     }
-    if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)$} $line -> required]} {
+    if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)( \(VIOLATED\))?$} $line -> required]} {
       if {$required > 0} {
         set total [expr {$required < 1000 ? $cumulative + $inside : $cumulative}]
         if {![dict exists $worst $pin_name] || $total / $required > [lindex [dict get $worst $pin_name] 1] / [lindex [dict get $worst $pin_name] 2]} {
