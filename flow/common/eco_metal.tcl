@@ -31,7 +31,34 @@ proc eco_changed_nets {block before} {
 # stay on the nets and are left as they were once the copies are removed.
 # The detailed router destroys the wires of special nets and reads their
 # guides (DRT-0218), so both are set aside and put back with the nets.
+# The router's patches (RECT in a DEF) are the one part of a wire that the
+# path iterator leaves out, and the decoder gives them only through
+# references that Tcl cannot pass, so they are read back from a DEF. Held
+# without them, a rerouted net ran over a patch and LVS found the short.
+proc eco_wire_patches {block path} {
+  write_def $path
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  set patches [dict create]
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    foreach {match layer x y dx0 dy0 dx1 dy1} [regexp -all -inline \
+        {(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $statement] {
+      dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  return $patches
+}
+
 proc eco_hold_nets {block changed} {
+  set tech [[ord::get_db] getTech]
+  set patches [eco_wire_patches $block $::env(ECO_DIR)/eco_patches.def]
   set skip [dict create]
   foreach name $changed {
     dict set skip $name 1
@@ -66,6 +93,13 @@ proc eco_hold_nets {block changed} {
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
+        incr shapes
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
         incr shapes
       }
     }
