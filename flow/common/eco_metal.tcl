@@ -26,11 +26,6 @@ proc eco_changed_nets {block before} {
   return [lsort -unique $changed]
 }
 
-# The wires of every net outside the change are copied into special wires,
-# which the routers take as fixed metal and never rip up. The regular wires
-# stay on the nets and are left as they were once the copies are removed.
-# The detailed router destroys the wires of special nets and reads their
-# guides (DRT-0218), so both are set aside and put back with the nets.
 # The router's patches (RECT in a DEF) are the one part of a wire that the
 # path iterator leaves out, and the decoder gives them only through
 # references that Tcl cannot pass, so they are read back from a DEF. Held
@@ -56,6 +51,11 @@ proc eco_wire_patches {block path} {
   return $patches
 }
 
+# The wires of every net outside the change are copied into special wires,
+# which the routers take as fixed metal and never rip up. The regular wires
+# stay on the nets and are left as they were once the copies are removed.
+# The detailed router destroys the wires of special nets and reads their
+# guides (DRT-0218), so both are set aside and put back with the nets.
 proc eco_hold_nets {block changed} {
   set tech [[ord::get_db] getTech]
   set patches [eco_wire_patches $block $::env(ECO_DIR)/eco_patches.def]
@@ -166,24 +166,6 @@ proc eco_wire_text {net} {
     }
   }
   return [lsort $lines]
-}
-
-proc eco_wire_texts {block} {
-  set texts [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set texts [$net getName] [eco_wire_text $net]
-    }
-  }
-  return $texts
-}
-
-proc eco_cell_states {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list {*}[eco_cell_state $inst] [$inst getPlacementStatus]]
-  }
-  return $cells
 }
 
 proc eco_centre {inst} {
