@@ -48,10 +48,18 @@ set mux [eco_spare $block sg13g2_mux2_1 $flop_x $flop_y "slot 0 A_ADDR\[7\] or m
 lassign [eco_centre $mux] mux_x mux_y
 set driver [eco_spare $block sg13g2_buf_4 $mux_x $mux_y "slot 0 A_ADDR\[7\] driver"]
 
+# ld_last had no load in the base, so it gets a spare buffer beside its pin,
+# as every input that reaches logic has one (signoff's port_buffers).
+lassign [[$block findBTerm ld_last] getFirstPinLocation] found port_x port_y
+set last_buffer [eco_spare $block sg13g2_buf_4 $port_x $port_y "ld_last port buffer"]
+eco_connect $last_buffer A [$block findNet ld_last]
+set last_net [eco_new_net $block eco_ld_last]
+eco_connect $last_buffer X $last_net
+
 lassign [eco_centre $nand] nand_x nand_y
 set valid [eco_nearest_net [eco_buffer_tree [$block findNet ld_valid]] $nand_x $nand_y]
 eco_connect $nand A $valid
-eco_connect $nand B [$block findNet ld_last]
+eco_connect $nand B $last_net
 set both [eco_new_net $block eco_mark_valid_last_n]
 eco_connect $nand Y $both
 eco_connect $delay A $both
