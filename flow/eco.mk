@@ -1,7 +1,4 @@
-# Trial ECO on the spare cells of a routed base, at both levels: the patch on a copy of the RTL, its
-# synthesis for the equivalence, the change mapped onto spares and routed in metal alone on a copy of the
-# base's final database, the usual end (GDS, extraction, engine views) and a trial sign-off run.
-# ECO_ENGINE_BASE and ECO_TOP_BASE name the base builds, which are only read.
+# trial ECO on the spares of routed bases, which are only read
 ECO_ENGINE_BASE ?= $(ENGINE_BUILD)
 ECO_TOP_BASE ?= $(TOP_BUILD)
 ECO_TRIAL ?= build/eco_trial
@@ -14,10 +11,11 @@ ECO_SCRIPTS := scripts/eco_rounds.sh scripts/eco_apply.tcl scripts/eco_check.tcl
 .PHONY: eco-trial-engine eco-trial-top eco-trial-engine-build eco-trial-top-build eco-trial-flat-timing eco-trial-clean
 
 eco-trial-engine: eco-trial-engine-build
-	signoff run signoff/pitta_engine_trial.toml --out $(ECO_ENGINE)/signoff -j $(ECO_THREADS)
+	signoff run signoff/pitta_engine_trial.toml -D eco_build=$(ECO_ENGINE) --out $(ECO_ENGINE)/signoff -j $(ECO_THREADS)
 
 eco-trial-top: eco-trial-top-build eco-trial-flat-timing
-	signoff run signoff/pitta_idd_trial.toml --out $(ECO_TOP)/signoff -j $(ECO_THREADS)
+	signoff run signoff/pitta_idd_trial.toml -D top_build=$(ECO_TOP) -D engine_build=$(ECO_ENGINE) \
+	  --out $(ECO_TOP)/signoff -j $(ECO_THREADS)
 
 eco-trial-engine-build: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/synth/1_synth.v \
   $(foreach corner,slow typ fast,$(ECO_ENGINE)/abstract/pitta_engine_$(corner).lib) $(ECO_ENGINE)/abstract/pitta_engine.lef
