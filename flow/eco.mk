@@ -6,7 +6,7 @@ ECO_ENGINE := $(ECO_TRIAL)/pitta_engine
 ECO_TOP := $(ECO_TRIAL)/pitta_idd
 ECO_THREADS := 4
 ECO_OPENROAD := openroad -threads $(ECO_THREADS) -no_init -exit
-ECO_SCRIPTS := scripts/eco_rounds.sh scripts/eco_apply.tcl scripts/eco_check.tcl flow/common/eco.tcl flow/common/eco_metal.tcl
+ECO_SCRIPTS := scripts/eco_rounds.sh scripts/eco_apply.tcl scripts/eco_check.tcl flow/common/eco.tcl scripts/eco_metal.tcl
 
 .PHONY: eco-trial-engine eco-trial-top eco-trial-engine-build eco-trial-top-build eco-trial-flat-timing eco-trial-clean
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/memories.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
-source $::env(FLOW_DIR)/common/eco_metal.tcl
+source [file dirname [file normalize [info script]]]/eco_metal.tcl
 set_thread_count $::env(THREADS)
 set round $::env(ECO_ROUND)
 set report_dir $::env(ECO_DIR)/reports

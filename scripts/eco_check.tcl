@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/eco.tcl
-source $::env(FLOW_DIR)/common/eco_metal.tcl
+source [file dirname [file normalize [info script]]]/eco_metal.tcl
 set report_dir $::env(ECO_DIR)/reports
 set rounds $::env(ECO_ROUNDS)
 read_db $::env(ECO_DIR)/eco_$rounds.odb
