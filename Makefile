@@ -41,6 +41,7 @@ ENGINE_ODB ?= $(if $(wildcard $(ENGINE)/final.odb),$(ENGINE)/final.odb,$(ENGINE)
 -include flow/top.mk
 -include flow/signoff.mk
 -include flow/spares.mk
+-include flow/eco.mk
 
 # release set-up
 release: $(MEMORIES)
