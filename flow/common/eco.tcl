@@ -134,7 +134,7 @@ proc eco_weak_gates {margin_percent report {internal {}}} {
       continue
     }
     # a required ratio at the plain rule means no diffusion has joined the gate on this layer
-    if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)$} $line -> required]} {
+    if {$cumulative ne "" && [regexp {^Required ratio: +(\S+) \(Cumulative area\)( \(VIOLATED\))?$} $line -> required]} {
       set total [expr {$cumulative + $inside}]
       if {$required > 0 && $required < 1000 && $total > (1.0 - $margin_percent / 100.0) * $required
           && $pin_name ni $weak} {
