@@ -6,7 +6,9 @@ requirements and the plan alone, by reviewers who had no part in it. Each
 finding was shown with a failing case and led to a fix in the plan or to a
 written reason for none. A second review of the register port, after the
 specification was drafted, added R2-1 to R2-3, and the review of the area-recovery plan of release 1.1
-added DR-11 to DR-15. The table keeps the result.
+added DR-11 to DR-15. The review of the spare-cell plan of release 1.2
+added DR-16 to DR-20, and three findings of the review of release 1.1,
+which that plan settles, are R3-1 to R3-3. The table keeps the result.
 A row is closed once the run that covers it has passed, and every row
 whose run has not been made says so. The release run of release 1.0
 (``runs/release_1.0.rst``) repeated the whole sign-off runs and the own
@@ -242,3 +244,91 @@ release commit.
        and every loop stays positive after the tree (+0.521 ns at least on
        the trial build) and routed (+0.090 ns at least, the release 1.1
        run of 9927617; +0.034 ns in the first release run, of 19aaaf7)
+   * - DR-16
+     - The engine's four chains hold 4,950 flops. Two spare flops in each
+       of 55 groups give 5,060, 1,265 a chain, against the bound of 1,250,
+       and the stitch stops. The chain count cannot grow, since the
+       engine's pins are kept.
+     - high
+     - At most 48 spare flops in the engine, one in a group, 12 a chain,
+       the other groups gate-only. The placed engine's check counts the
+       spare flops against the bound.
+     - ``make ci-engine-place`` (chain check, and ``test-spare-chains``
+       with 49 spare flops), ``make scan-shift``
+     - closed, 46 spare flops, 12, 12, 12 and 10 a chain, longest chain 1,250; the check passes in CI and rejects 49 spare flops, and ``make scan-shift`` flushes every chain of both final netlists (release 1.2 run of a735698)
+   * - DR-17
+     - With groups barred from the channel store's channel, a channel cell
+       110 um from the channel's mouth is more than 240 um from a group
+       along the wire. Spine groups 300 um apart leave spine cells 150 um
+       away, and a square grid of 150 um reaches 150 um at its worst.
+     - high
+     - A staggered grid (rows about 110 um apart, groups 220 um apart,
+       alternate rows offset by 110 um), gate-only groups along the
+       channel about 200 um apart, spine groups every 180 um, gap groups
+       wherever a row point is beyond 100 um, all measured as Manhattan
+       distance.
+     - ``make spare-report-engine spare-report-top`` and
+       ``test-spare-report``, in ``make own-checks-netlist``
+     - closed, worst 99.0 um in the engine and 98.0 um at the top, and the report rejects a database less one group (release 1.2 run of a735698)
+   * - DR-18
+     - Every antenna fix of the flow adds a cell, which frozen base layers
+       reject. A net rerouted from 350 um away reached 263 against 200 at
+       an SRAM input in release 1.1.
+     - high
+     - Two ``sg13g2_antennanp`` in every group. The engine's trial change
+       takes a new net of at least 250 um into an SRAM input and passes
+       the stricter deck.
+     - the engine's trial ECO and ``make antenna-strict`` on its GDS
+       (``runs/eco_trial.rst``)
+     - closed, the engine's trial routed a new net of 590 um into slot 0's ``A_ADDR[7]``, over the rule at 433.8 of 200 before the spare diodes, and its trial sign-off passed the antenna check (``runs/eco_trial.rst``)
+   * - DR-19
+     - An engine change reaches all four copies. Its incremental route
+       also moves neighbouring nets and clock trunks, so that the timing
+       views shift while flat hold stands at +0.002 ns, and the top's own
+       spares are never tried.
+     - medium
+     - Untouched nets keep their wires and the rerouted nets are
+       recorded. The trial engine's views are written, the top's timing
+       and flat timing are run with them, and the top has a trial change
+       of its own.
+     - both levels' trial sign-off runs and flat timing
+       (``runs/eco_trial.rst``)
+     - engine part closed, 44,511 untouched nets kept their wires and the trial's ``frozen`` check passed (10 items); the top's trial change and its flat timing are recorded in ``runs/eco_trial.rst``
+   * - DR-20
+     - About a dozen groups fall on the add-compare-select units, and
+       legalized in after global placement each brings its cells, a tie
+       net and a free-running clock sink into a placed loop. The engine's
+       worst loop path ends at +0.090 ns.
+     - medium
+     - Groups are fixed before global placement. The clock cells added
+       for the spare flops are counted, and the loops' slack placed,
+       after the tree and routed is compared with release 1.1's.
+     - ``make loop-slack`` before and after (``runs/spare_cells.rst``)
+     - closed, every loop positive placed, after the tree and routed, the acquisition state's path into beta +0.437 ns routed against +0.090 ns (``runs/spare_cells.rst``)
+   * - R3-1
+     - Clock-pin slew rose from 80.5 to 129.0 ps in the engine and from
+       92.3 to 132.2 ps at the top between releases 1.0 and 1.1, and no
+       record gives the cause.
+     - medium
+     - Named and fixed at the cause (``runs/spare_cells.rst``, section
+       Clock-pin slew).
+     - the sign-off runs' clock checks
+     - closed, the rise came from registers left on long branches after release 1.1's smaller placement; 53.6 ps (engine) and 72.0 ps (top) in the release 1.2 run
+   * - R3-2
+     - The engine's path from the acquisition state into the backward
+       metrics lost 0.48 ns between the tree and the routed layout and
+       ends at +0.090 ns.
+     - medium
+     - Found where the delay went and fixed at the cause
+       (``runs/spare_cells.rst``, section Loops).
+     - ``make loop-slack`` and the engine's sign-off run
+     - closed, repair saw the slow corner's long nets 10 to 20% light; the path gains 0.056 ns from the tree to the routed layout and ends at +0.437 ns (release 1.2 run)
+   * - R3-3
+     - Flat hold ends at +0.002 ns at the fast corner, and the path is not
+       named in the records.
+     - medium
+     - The path is named, and the ungated registers get a branch of the
+       gated ones' structure (``runs/spare_cells.rst``, section Flat
+       hold).
+     - ``make flat-timing``
+     - closed, the ungated registers hang on a held-open gate (9 delay buffers ahead of it against 18); flat hold +0.050 ns at the fast corner (release 1.2 run)

@@ -22,8 +22,8 @@ SPEF in one OpenSTA session a corner, and the SDC of each mode by
 ``write_sdc`` after the constraints are read on the extracted layout, so
 that every port budget's reference register is resolved. The engine's LEF
 and Liberty models are the views that the top was built with, also written
-one corner a session. The manifest of release 1.1 is given in its run
-record (``runs/release_1.1.rst``).
+one corner a session. The manifest of release 1.2 is given in its run
+record (``runs/release_1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ block, the engines' registers included, with the clock pin undriven. The
 timing arcs of every port already count the block's insertion, so the
 chip's timing adds only its own tree up to the pin.
 
-.. list-table:: Clock insertion in the top's Liberty (release 1.1 run, ``runs/release_1.1.rst``)
+.. list-table:: Clock insertion in the top's Liberty (release 1.2 run, ``runs/release_1.2.rst``)
    :header-rows: 1
 
    * - Corner
@@ -92,28 +92,28 @@ chip's timing adds only its own tree up to the pin.
      - ``reg_clk`` minimum
      - ``reg_clk`` maximum
    * - slow, 1.08 V, 125 C
-     - 3.05 ns
-     - 4.20 ns
-     - 0.38 ns
-     - 0.41 ns
+     - 3.10 ns
+     - 4.10 ns
+     - 0.30 ns
+     - 0.47 ns
    * - typical, 1.20 V, 25 C
-     - 1.94 ns
-     - 2.73 ns
-     - 0.25 ns
-     - 0.27 ns
+     - 1.97 ns
+     - 2.69 ns
+     - 0.20 ns
+     - 0.31 ns
    * - fast, 1.32 V, -40 C
-     - 1.31 ns
-     - 1.92 ns
-     - 0.18 ns
-     - 0.19 ns
+     - 1.33 ns
+     - 1.89 ns
+     - 0.14 ns
+     - 0.21 ns
 
 The port budgets are counted from the register nearest the mean clock
-arrival (3.91 ns at slow, 2.43 ns at typical and 1.61 ns at fast in the
-release 1.1 run), which the hand-off SDC names as each budget's reference pin.
+arrival (3.91 ns at slow, 2.44 ns at typical and 1.62 ns at fast in the
+release 1.2 run), which the hand-off SDC names as each budget's reference pin.
 The chip's tree should therefore balance the ``clk`` pin to that mean,
 never to the maximum, which is the latest engine register.
-``reg_clk`` reaches only the register port's ``reg_clk`` side (34 scan
-flops and its synchronizers), and its range is narrow.
+``reg_clk`` reaches only the register port's ``reg_clk`` side (38 scan
+flops, 4 of them spare, and its synchronizers), and its range is narrow.
 
 ``rst_n`` and ``reg_rst_n`` are active low, may be asserted
 asynchronously and are released through synchronizers inside the block.
@@ -176,23 +176,90 @@ timed at both edges in the ``shift`` mode.
    * - 0 to 15
      - four chains in each engine
      - ``clk``
-     - 1,237 or 1,238
+     - 1,247 to 1,250, 10 or 12 of them spare
    * - 16
      - south band
      - ``clk``
-     - 285
+     - 337, 52 of them spare
    * - 17 to 20
      - north band, core side
      - ``clk``
-     - 1,170
+     - 1,187 to 1,189, 74 spare over the four
    * - 21
      - north band, ``reg_clk`` side
      - ``reg_clk``
-     - 34
+     - 38, 4 of them spare
 
-A pattern needs as many shifts as the longest chain, 1,238, about 62 us at
-20 MHz. ``make scan-shift`` flushes a pattern through every chain of the
+A pattern needs as many shifts as the longest chain, 1,250, about 62.5 us at
+20 MHz. A spare flop shifts like any other, and its ``D`` is tied low, so it
+captures 0. ``make scan-shift`` flushes a pattern through every chain of the
 final netlists.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells in their base layers, so that a late
+change can be made in the metal and via layers alone. A group holds two
+each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_dlygate4sd3_1`` and ``sg13g2_antennanp``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1`` and ``sg13g2_buf_4``, and its own ``sg13g2_tielo``. A
+full group adds ``sg13g2_sdfrbpq_1`` (one in the engine, two at the top)
+and a ``sg13g2_tiehi``. Every gate input is on the group's tie-low net and
+every output is open. A spare flop has ``D`` low, ``RESET_B`` high,
+``SCE`` on ``scan_en``, its clock on a free-running leaf of the tree, and
+its place in a scan chain.
+
+.. list-table:: Spare groups (release 1.2 run)
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Groups
+   * - engine
+     - staggered grid over the logic (``spare_g``), 110 um between rows,
+       220 um between groups
+     - 55, 46 of them full
+   * - engine
+     - along the channel store's channel (``spare_c``), 200 um apart
+     - 3 gate-only
+   * - top
+     - north band (``spare_n``) and south band (``spare_s``) on the same
+       grid
+     - 63 full
+   * - top
+     - spine (``spare_p``), every 180 um
+     - 15 gate-only
+   * - top
+     - beside the register port (``spare_r``), flops on ``reg_clk``
+     - 2 full
+   * - both
+     - gaps of the grid (``spare_f``)
+     - 25 in the engine, 35 at the top
+
+Every placed logic cell lies within 110 um Manhattan distance of a group
+(99.0 um at worst in the engine, 98.0 um at the top). The engine holds 46
+spare flops and the top 130. The engine's free-running registers, the spare
+flops among them, hang on their own held-open clock gate
+(``free_clock_gate``), which the tree builder balances like the functional
+gates. The top's band spare flops have clock branches of their own. The
+boxes of every group are in ``build/<level>/reports/5_spare_groups.txt``,
+and ``make spare-report-engine spare-report-top`` reports the groups, their
+area, their clock cells and the reach on a final database.
+
+A change is written as a patch against ``rtl/`` and a mapping script in
+``eco/``. ``make eco-trial-engine`` and ``make eco-trial-top`` apply the
+patch to a copy of the RTL, synthesize it for the equivalence, map the
+change onto the nearest free spares of a copy of the base's final database,
+and route the changed nets alone on Metal2 to Metal4 with every other net
+held, so that the base layers, the pins and the outline stay as they were.
+A new net over the antenna rule takes a spare ``sg13g2_antennanp``, since
+no diode can be added. The trial sign-off configurations
+(``signoff/pitta_engine_trial.toml``, ``signoff/pitta_idd_trial.toml``)
+hold the base in their ``[frozen]`` table. An engine change reaches all
+four copies, so the trial engine's views are written and the top's timing
+and flat timing are run with them. The trial change at each level and its
+results are in ``runs/eco_trial.rst``.
 
 Port budgets
 ------------
@@ -227,28 +294,25 @@ every supply pin along its whole length, and ``make ir-edge-fed`` runs the
 top's power and IR checks again with the supply fed only at both ends of
 each TopMetal2 strap, as a chip grid that abuts the block's edges feeds it.
 
-.. list-table:: Static IR drop at the workload's power, typical corner (release 1.1 run, and ``make ir-edge-fed`` on its build)
+.. list-table:: Static IR drop at the workload's power, typical corner (release 1.2 run, and ``make ir-edge-fed`` on its build)
    :header-rows: 1
 
    * - Level, feed
      - ``VDD``
      - ``VSS``
    * - engine, every TopMetal1 pin
-     - 0.10% (1.19 mV)
-     - 0.17% (2.01 mV)
+     - 0.07% (0.82 mV)
+     - 0.09% (1.03 mV)
    * - top, every TopMetal2 strap along its length
-     - 0.08% (1.01 mV)
-     - 0.10% (1.23 mV)
+     - 0.09% (1.12 mV)
+     - 0.17% (2.07 mV)
    * - top, both ends of each TopMetal2 strap
-     - 0.29% (3.54 mV)
-     - 0.18% (2.10 mV)
+     - 0.36% (4.37 mV)
+     - 0.25% (3.05 mV)
 
-With the edge feed the two levels together drop 0.39% on ``VDD``, the
-worse rail (0.10% in the engine and 0.29% at the top, whose worst point
-lies beside the south-most ``VDD`` line, which has no feed of its own),
-which leaves the chip about 2.6% of the 3% for its own grid up to the
-block's edges. The
-chip's drop there adds to the block's.
+With the edge feed the two levels together drop 0.43% on ``VDD``, the
+worse rail (0.07% in the engine and 0.36% at the top), which leaves the chip about 2.5% of the 3% for its own grid up to the
+block's edges. The chip's drop there adds to the block's.
 
 Registers
 ---------
@@ -276,17 +340,14 @@ made as an ECO with its own sign-off configuration.
 Open at hand-off
 ----------------
 
-Release 1.1 is signed off: the release run of commit 9927617
-(``runs/release_1.1.rst``) passed both whole sign-off runs (SIGNOFF PASS),
+Release 1.2 is signed off: the release run of commit a735698
+(``runs/release_1.2.rst``) passed both whole sign-off runs (SIGNOFF PASS),
 ``signoff run --release`` at both levels and every own check, and ended
-``signoff: PASS``. Its first release run, of commit 19aaaf7, had stopped on
-two own checks that Icarus could not build and on 20 markers of the
-stricter antenna deck inside the channel-store macros; 9927617 fixes both.
-Nothing stands in ``signoff/pending``. The engine stays above the
-architecture's cell estimate (36,131 against 18,000), and little slack is
-left at a few places (engine setup +0.090 ns, flat hold +0.002 ns at the
-fast corner, clock-pin slew 129.0 and 132.2 ps against 150 ps). Release
-1.0 (commit ff4bf72) remains signed off with its own views.
+``signoff: PASS``. Nothing stands in ``signoff/pending``. The engine stays
+above the architecture's cell estimate (36,131 against 18,000). The
+engine's port-register skew is 0.439 ns against 0.5 ns, and its tightest
+loop is the backward loop at +0.329 ns. Releases 1.1 (commit 9927617) and
+1.0 (commit ff4bf72) remain signed off with their own views.
 
 Limits of the views
 -------------------

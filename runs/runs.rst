@@ -334,3 +334,21 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 740,457, top 453,673
+   * - ``spare_trial_1`` (spare groups alone, ``make signoff`` on a scratch build)
+     - 3a4c68e (branch of 0eb8efc)
+     - both levels from RTL to GDS and whole sign-off runs; found the engine's SRAM input slew (0.975 ns at bank 2), its port-register skew (0.731 ns) and the top's spare-flop clock slew (233 ps) and clock-leaf antenna marker, the base of the first ECO trial
+     - engine +0.269
+     - 0
+     - engine 0.038 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 763,230
+   * - ``release_1.2`` (release run, ``make signoff RECORD=--record``, fresh clone, then ``--release`` at both levels)
+     - a735698
+     - both levels from RTL to GDS with spare groups, whole sign-off runs and ``--release`` runs (all four SIGNOFF PASS), every own check (PASS), hand-off views read back, ``signoff: PASS``; then ``make ir-edge-fed``, ``make pictures`` and the trial ECO on copies of its final databases
+     - engine +0.185, top +0.245
+     - 0
+     - engine 0.053 ns, top 0.050 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 761,663, top 491,938

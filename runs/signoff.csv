@@ -2,32 +2,32 @@ name,figure,value
 pitta_engine,bench_cycles,48414
 pitta_engine,bench_frame_cycles,4331
 pitta_engine,bench_frame_interval_cycles,1083
-pitta_engine,cell_area_um2,740457
+pitta_engine,cell_area_um2,761663
 pitta_engine,core_area_um2,1.79503e+06
 pitta_engine,die_area_um2,1.85311e+06
-pitta_engine,excepted_endpoints,9930
+pitta_engine,excepted_endpoints,9922
 pitta_engine,exceptions,5
-pitta_engine,hold_slack_ns,0.024362
+pitta_engine,hold_slack_ns,0.052704
 pitta_engine,max_delays_ns,29.3475
 pitta_engine,period_ns,8.695
-pitta_engine,power_mw,39.4041
-pitta_engine,setup_slack_ns,0.090371
+pitta_engine,power_mw,39.6796
+pitta_engine,setup_slack_ns,0.184736
 pitta_engine,synth_cells,36141
-pitta_engine,timed_endpoints,35433
-pitta_engine,wire_length_um,2.24968e+06
+pitta_engine,timed_endpoints,35568
+pitta_engine,wire_length_um,2.27583e+06
 pitta_idd,bench_cycles,48414
 pitta_idd,bench_frame_cycles,4331
 pitta_idd,bench_frame_interval_cycles,1083
-pitta_idd,cell_area_um2,453673
+pitta_idd,cell_area_um2,491938
 pitta_idd,core_area_um2,8.56623e+06
 pitta_idd,die_area_um2,8.73312e+06
 pitta_idd,excepted_endpoints,11194
 pitta_idd,exceptions,17
-pitta_idd,hold_slack_ns,0.049325
+pitta_idd,hold_slack_ns,0.050345
 pitta_idd,max_delays_ns,98.695
 pitta_idd,period_ns,8.695
-pitta_idd,power_mw,168.546
-pitta_idd,setup_slack_ns,0.249948
+pitta_idd,power_mw,171.878
+pitta_idd,setup_slack_ns,0.245169
 pitta_idd,synth_cells,7332
-pitta_idd,timed_endpoints,35700
-pitta_idd,wire_length_um,991560
+pitta_idd,timed_endpoints,36090
+pitta_idd,wire_length_um,1.06339e+06
