@@ -335,7 +335,7 @@ run before the clock tree and detailed routing.
      - 0 (router and drc)
      - engine 740,457, top 453,673
    * - ``spare_trial_1`` (spare groups alone, ``make signoff`` on a scratch build)
-     - 3a4c68e (branch of 0eb8efc)
+     - the spare groups of 0eb8efc, without its clock-tree changes
      - both levels from RTL to GDS and whole sign-off runs; found the engine's SRAM input slew (0.975 ns at bank 2), its port-register skew (0.731 ns) and the top's spare-flop clock slew (233 ps) and clock-leaf antenna marker, the base of the first ECO trial
      - engine +0.269
      - 0
