@@ -285,8 +285,8 @@ CI
 
 CI on a fresh clone with an empty home folder (``env HOME=$(mktemp -d)
 CI=true bash .ci/run``) ended ``ci: 13 passed, 0 failed`` on commit dca4556,
-the records of this release, in 1,294 s, and on commit 1f21f85, which adds
-the trial ECO path to a735698's flow, in 2,100 s. The engine's placed
+the records of this release, in 1,294 s, and on commit cae95f2, the flow of
+the release with the trial ECO path and the two later fixes, in 2,100 s. The engine's placed
 chain check ran in both, with its bad input of 49 spare flops rejected.
 
 Not run or not checked
