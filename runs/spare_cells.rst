@@ -243,7 +243,9 @@ Clock-pin slew
 --------------
 
 No clock-tree setting changed between releases 1.0 and 1.1. The rise came
-from the placement of release 1.1. In the engine, the smaller netlist put
+from the placement of release 1.1, which the smaller netlist of ABC's
+default script (commit 09f3ccf) and the 10 um macro halo (commit 1064003)
+changed. In the engine, the smaller netlist put
 ``demapper_field[0]_reg`` about 300 um from its SRAM read source, and the
 read-register pull of the tree stage moved it 250 um to where no other
 register lay within the 60 um cluster diameter. The tree builder gives a
@@ -254,6 +256,12 @@ narrower engines put the spine's northern branch point 2.2 um inside
 ``u_engine3``, and the tree builder moved those buffers into the row
 channel, 300 um west of the spine's registers (a leaf net of 988 um against
 272 um in release 1.0).
+
+The port-register skew of release 1.1 (0.450 ns at slow, at
+``u_channel_store.wr_addr_q[7]_reg``) had the same source: the ungated
+branch, lined up by its delay chain with the latest gated branch rather
+than the mean, sat 0.22 ns late as a whole, and the channel store's
+registers hung on a level-3 net of 1,109 um, 340 um from its buffer.
 
 The fix (``flow/common/clock_sinks.tcl``) buffers a register on a branch
 that also feeds tree buffers, whatever its distance, and searches again
