@@ -55,11 +55,14 @@ puts "eco: round $round, $markers router markers"
 
 # A marker against a held net means that its wire stands where a changed
 # net must go, such as over a spare's open output, so it is routed again too.
+# The report writes bus bits as the database names them (capture_done\[2\]),
+# so its sources are split at white space: read as a Tcl list, they would
+# lose the backslashes and match no net.
 set next {}
 if {$markers > 0} {
   set channel [open $drc_report r]
   foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
           && ![[$block findNet $name] isSpecial]} {
         lappend next [list route $name "beside a router marker of round $round"]

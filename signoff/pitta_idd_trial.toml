@@ -72,11 +72,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and stitched by the flow; the RTL ties the top's own scan outputs low"
 
-# The hardened engine, four copies.
+# The hardened engine, four copies. Its trial run lies in its own build, not under build/signoff, so lvs
+# and levels are told where to find it.
 [[macro]]
 name = "pitta_engine"
 lef = "$engine_build/abstract/pitta_engine.lef"
 gds = "$engine_build/final.gds"
+report = "$engine_build/signoff/report.json"
 lib = { slow = "$engine_build/abstract/pitta_engine_slow.lib", typical = "$engine_build/abstract/pitta_engine_typ.lib", fast = "$engine_build/abstract/pitta_engine_fast.lib" }
 
 # Memories inside the engine.
