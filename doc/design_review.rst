@@ -280,7 +280,7 @@ release commit.
        the stricter deck.
      - the engine's trial ECO and ``make antenna-strict`` on its GDS
        (``runs/eco_trial.rst``)
-     - closed, the engine's trial routed a new net of 590 um into slot 0's ``A_ADDR[7]``, over the rule at 433.8 of 200 before the spare diodes, and its trial sign-off passed the antenna check (``runs/eco_trial.rst``)
+     - closed, the engine's trial routed a new net of 590 um into slot 0's ``A_ADDR[7]``, over the rule at 433.8 of 200 before the spare diodes, and its trial sign-off passed the antenna check and the stricter deck found no marker in the trial GDS (``runs/eco_trial.rst``)
    * - DR-19
      - An engine change reaches all four copies. Its incremental route
        also moves neighbouring nets and clock trunks, so that the timing
@@ -293,7 +293,7 @@ release commit.
        of its own.
      - both levels' trial sign-off runs and flat timing
        (``runs/eco_trial.rst``)
-     - engine part closed, 44,511 untouched nets kept their wires and the trial's ``frozen`` check passed (10 items); the top's trial change and its flat timing are recorded in ``runs/eco_trial.rst``
+     - closed, 44,511 (engine) and 12,969 (top) untouched nets kept their wires, both trials' ``frozen`` checks passed, and flat timing with the trial engines agrees with the base within 0.001 ns (``runs/eco_trial.rst``)
    * - DR-20
      - About a dozen groups fall on the add-compare-select units, and
        legalized in after global placement each brings its cells, a tie

@@ -262,8 +262,18 @@ or resized. The trial engine's sign-off run ended::
 
 with ``frozen`` (10 items), ``equiv``, ``bench`` and ``antenna`` passed. Its
 ``record`` check has no row to compare with, since the trial is not
-released. Slack is unchanged (+0.185 ns setup, +0.053 ns hold). The top's
-trial is recorded in ``runs/eco_trial.rst``.
+released. Slack is unchanged (+0.185 ns setup, +0.053 ns hold). At the
+top, 6 spares took a sticky overrun flag and 16 nets were routed again,
+with the other 12,969 unchanged. Its trial run ended::
+
+    SIGNOFF FAIL pitta_idd_trial (not signed off): 30 passed; failed: levels, record; not applicable: rebuilt, faults
+
+failing only on its own ``record`` and on ``levels``, which reads the
+engine's trial run. Flat timing with the trial engines agrees with the base
+within 0.001 ns, and the stricter antenna deck found no marker in either
+trial GDS. The top's figures come from a rerun after the fix of b3c7bd7,
+which reads the router's marker sources with their bus-bit backslashes; the
+first top mapping had stopped with two markers after four rounds.
 
 Changes after the release commit
 --------------------------------

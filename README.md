@@ -109,8 +109,14 @@ At the engine, 12 spares took a sticky error flag with a new 590 um net
 into slot 0's `A_ADDR[7]`. 19 nets were routed again, the other 44,511
 kept every wire, and no cell was added, moved or resized. The trial
 engine's sign-off run passed every check but `record`, which holds no row
-for a trial that is not released. The top's trial is recorded in
-`runs/eco_trial.rst` with the state it reached.
+for a trial that is not released. At the top, 6 spares took a sticky
+overrun flag read on a status bit, 16 nets were routed again, the other
+12,969 kept every wire, and flat timing with the trial engines agrees with
+the base within 0.001 ns. Its trial run failed only on `record` and on
+`levels`, which reads the engine's unrecorded trial run. The stricter
+antenna deck found no marker in either trial GDS. The first top mapping
+had stopped on two router markers, since the routing script lost the
+backslashes of bus-bit net names, and was fixed in b3c7bd7.
 
 Open and listed:
 - The engine stays above the architecture's estimate of 18,000 cells.
