@@ -13,7 +13,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 ENGINE_SDC ?= constraints/pitta_engine/flow.sdc
-ENGINE_SDC_FILES := $(ENGINE_SDC) $(filter-out $(ENGINE_SDC),$(sort $(wildcard $(dir $(ENGINE_SDC))*.sdc)))
+# a flow SDC and the files that it sources, which are all that the flow stages read
+sdc_closure = $(1) $(addprefix $(dir $(1)),$(shell sed -n 's|^source \$$sdc_folder/||p' $(1)))
+ENGINE_SDC_FILES := $(call sdc_closure,$(ENGINE_SDC))
 COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/common/withdrawn.txt
 ENGINE_CONFIG := flow/engine/config.tcl
 CLOCK_PERIOD := 8.695

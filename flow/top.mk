@@ -12,7 +12,7 @@ ifeq ($(strip $(TOP_RTL)),)
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv)
 endif
 MEMORIES ?= build/release/memories.txt
-TOP_SDC := $(wildcard constraints/pitta_idd/*.sdc)
+TOP_SDC := $(call sdc_closure,constraints/pitta_idd/flow.sdc)
 
 # synthesis
 TOP_CLOCK_PERIOD_PS := 8695
@@ -56,7 +56,7 @@ $(VIEW_STAMPS)/lef: $(ENGINE_ODB) FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW)/engine_lef.tcl
 
 $(VIEW_STAMPS)/lib_%: $(ENGINE_ODB) FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW)/engine_model.tcl $(MEMORIES) $(wildcard constraints/pitta_engine/*.sdc) \
+	@$(STAMP) $@ $< $(TOP_FLOW)/engine_model.tcl $(MEMORIES) $(ENGINE_SDC_FILES) \
 	  $(wildcard $(dir $(ENGINE_ODB))final_*.spef)
 
 $(ABSTRACT_DIR)/pitta_engine.lef: $(VIEW_STAMPS)/lef

@@ -1,18 +1,7 @@
-# core reset
-# rst_n asserts asynchronously and is released through synchronizers, so it only has to reach them within one clk period
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous input has no hold relation to any clock
-set_false_path -hold -from [get_ports rst_n]
-
-# register port reset
-# reg_rst_n asserts asynchronously and is released through its synchronizer, so it gets one reg_clk period
-set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
-# an asynchronous input has no hold relation to any clock
-set_false_path -hold -from [get_ports reg_rst_n]
-
 # core reset into reg_clk
 set core_reset_sync [get_pins {u_reg_port.u_core_reset_sync.*u_stage1/D}]
-# the released core reset only has to reach the first stage of its reg_clk synchronizer within one clk period
+# the core reset, released by its synchronizer or in shift straight from the pin, only has to reach the first stage
+# of its reg_clk synchronizer within one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
 # no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to $core_reset_sync

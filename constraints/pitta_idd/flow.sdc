@@ -2,6 +2,7 @@ set sdc_folder [file dirname [file normalize [info script]]]
 source $sdc_folder/clocks_func.sdc
 source $sdc_folder/environment.sdc
 source $sdc_folder/ports_func.sdc
+source $sdc_folder/resets_func.sdc
 source $sdc_folder/crossings.sdc
 
 # scan_mode only changes while the clocks are held, so its paths are bounded by the 20 ns that every port

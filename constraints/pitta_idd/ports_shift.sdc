@@ -10,6 +10,9 @@ for {set chain 0} {$chain < $reg_clk_chain} {incr chain} {
   lappend clk_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_outputs [get_ports "scan_out\[$chain\]"]
 }
+# scan_mode bypasses the reset synchronizers, so both resets are released at every flop and timed there for
+# recovery and removal, each on the clock of the flops that it resets
+lappend clk_inputs [get_ports rst_n]
 set_input_delay {*}$outside -max $budget $clk_inputs
 set_input_delay {*}$outside -min 0.0 $clk_inputs
 set_output_delay {*}$outside -max $budget $clk_outputs
@@ -18,7 +21,7 @@ set_output_delay {*}$outside -min 0.0 $clk_outputs
 # and every port on reg_clk the same share of its own
 set outside [at_mean_arrival reg_clk]
 set budget [expr {0.4 * $reg_clk_period}]
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 lappend register_inputs [get_ports "scan_in\[$reg_clk_chain\]"]
 lappend register_outputs [get_ports "scan_out\[$reg_clk_chain\]"]
