@@ -22,7 +22,7 @@ EXPECT_FAIL := scripts/expect_fail
 
 .PHONY: release-figures signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
-  check-withdrawn-all four-state-rtl turnaround-rtl bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
+  check-withdrawn-all four-state-rtl turnaround-rtl reset-crossings bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
 
 # whole runs of both levels, then the project's own checks
 # The engine is built to its GDS and views first, and the top in a make of its own, which then finds the
@@ -57,7 +57,7 @@ own-checks-netlist:
 
 own-checks-rtl:
 	@status=0; failed=; \
-	for target in four-state-rtl turnaround-rtl bad-inputs; do \
+	for target in four-state-rtl turnaround-rtl reset-crossings bad-inputs; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks-rtl: PASS"; else echo "own-checks-rtl: FAIL in$$failed"; fi; \
@@ -146,8 +146,16 @@ check-withdrawn-all:
 	scripts/check_withdrawn.sh $(WITHDRAWN_NETLISTS)
 
 # each check once on a bad input
+# reset-domain crossings of the top's RTL
+reset-crossings:
+	@mkdir -p $(CHECKS)/reset_crossings
+	python3 scripts/reset_crossings.py designs/pitta_idd.json $(CHECKS)/reset_crossings
+
 bad-inputs:
 	@status=0; \
+	$(EXPECT_FAIL) reset-crossings-hold-register "FAIL 1 registers cross" $(CHECKS)/bad/reset_crossings.log \
+	  python3 scripts/reset_crossings.py designs/pitta_idd.json $(CHECKS)/bad/reset_crossings \
+	  --patch tests/cases/reset_crossings/hold_register_reset.sed:rtl/top/reg_port.sv || status=1; \
 	$(EXPECT_FAIL) flat-timing-missing "missing input" $(CHECKS)/bad/flat_timing.log \
 	  env TOP_NETLIST=$(CHECKS)/bad/absent.v $(FLAT_STA) || status=1; \
 	mkdir -p $(CHECKS)/bad; \

@@ -62,6 +62,10 @@ module dispatcher (
   logic              credit_ok;
   logic              stalled;
 
+  logic              arrival_open;
+  logic [8:0]        arrival_index;
+  logic [2:0]        openers_waiting;
+
   logic              send;
   logic              send_zero;
   logic              send_first;
@@ -159,32 +163,25 @@ module dispatcher (
   assign stalled = (state_next == FILL) || (state == IDLE && head_valid && head_first && !credit_ok);
 
   always_comb begin
-    state_next     = state;
-    index_next     = index;
-    engine_next    = engine;
-    pop            = 1'b0;
-    send           = 1'b0;
-    send_zero      = 1'b0;
-    send_first     = 1'b0;
-    send_last      = 1'b0;
-    event_frame_in = 1'b0;
-    event_dropped  = 1'b0;
-    event_short    = 1'b0;
-    event_cut      = 1'b0;
+    state_next  = state;
+    index_next  = index;
+    engine_next = engine;
+    pop         = 1'b0;
+    send        = 1'b0;
+    send_zero   = 1'b0;
+    send_first  = 1'b0;
+    send_last   = 1'b0;
 
     case (state)
       IDLE: begin
         if (head_valid && !head_first) begin
-          pop           = 1'b1;
-          event_dropped = 1'b1;
+          pop = 1'b1;
         end else if (head_valid && credit_ok) begin
-          pop            = 1'b1;
-          send           = 1'b1;
-          send_first     = 1'b1;
-          event_frame_in = 1'b1;
-          event_short    = head_last;
-          index_next     = 9'd1;
-          state_next     = LOAD;
+          pop        = 1'b1;
+          send       = 1'b1;
+          send_first = 1'b1;
+          index_next = 9'd1;
+          state_next = LOAD;
           if (head_last) begin
             state_next = FILL;
           end
@@ -197,12 +194,10 @@ module dispatcher (
           send_last  = (index == 9'd511);
           index_next = index + 9'd1;
           if (head_first) begin
-            send_zero = 1'b1;
-            event_cut = 1'b1;
+            send_zero  = 1'b1;
             state_next = FILL;
           end else begin
-            pop         = 1'b1;
-            event_short = head_last && index != 9'd511;
+            pop = 1'b1;
             if (head_last) begin
               state_next = FILL;
             end
@@ -239,7 +234,39 @@ module dispatcher (
     end
   end
 
-  assign in_frame = (state != IDLE);
+  // framing in transfer order
+  // The outcome of a symbol depends only on the symbols transferred before it, so it is decided as the
+  // symbol leaves the port flops, and no count waits behind a fill or a credit wait ahead of it.
+  assign event_frame_in = push && port_first;
+  assign event_cut      = push && port_first && arrival_open;
+  assign event_dropped  = push && !port_first && !arrival_open;
+  assign event_short    = push && port_last && (port_first || (arrival_open && arrival_index != 9'd511));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_open  <= 1'b0;
+      arrival_index <= '0;
+    end else if (push) begin
+      if (port_first) begin
+        arrival_open  <= !port_last;
+        arrival_index <= 9'd1;
+      end else if (arrival_open) begin
+        arrival_open  <= !port_last && arrival_index != 9'd511;
+        arrival_index <= arrival_index + 9'd1;
+      end
+    end
+  end
+
+  // openers transferred and not yet sent to an engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      openers_waiting <= '0;
+    end else begin
+      openers_waiting <= openers_waiting + 3'(event_frame_in) - 3'(send_first);
+    end
+  end
+
+  assign in_frame = (state != IDLE) || (openers_waiting != 3'd0) || event_frame_in;
 
   // slots in use per engine, two after reset
   for (genvar e = 0; e < 4; e++) begin : g_credit

@@ -62,16 +62,18 @@ module reg_port #(
   // reg_clk side: port flops
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      port_req   <= 1'b0;
-      port_write <= 1'b0;
-      port_addr  <= '0;
-      port_wdata <= '0;
+      port_req <= 1'b0;
     end else begin
-      port_req   <= reg_req;
-      port_write <= reg_write;
-      port_addr  <= reg_addr;
-      port_wdata <= reg_wdata;
+      port_req <= reg_req;
     end
+  end
+
+  // The core decodes these flops without a register in between, so they have no reset. A reset would change
+  // them with no timing relation to clk and could tear an access that the core is making.
+  always_ff @(posedge reg_clk) begin
+    port_write <= reg_write;
+    port_addr  <= reg_addr;
+    port_wdata <= reg_wdata;
   end
 
   synchronizer #(
@@ -116,12 +118,15 @@ module reg_port #(
           end
         end
 
-        // the access is complete, so a core reset here only delays the acknowledge
+        // a core reset seen before the acknowledge leaves the request pending, to be made again after it
         LOAD: begin
           if (core_running) begin
             state       <= ACK;
             req_to_core <= 1'b0;
             reg_ack     <= 1'b1;
+          end else begin
+            state       <= IDLE;
+            req_to_core <= 1'b0;
           end
         end
 
