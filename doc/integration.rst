@@ -159,8 +159,11 @@ Every flop but the synchronizers' is a scan flop, on 22 chains.
 
 In functional use ``scan_en`` and ``scan_mode`` must be tied or driven low.
 For a test, ``scan_mode`` is raised while the clocks are held, which
-bypasses every reset synchronizer, and both resets are held high. Both
-clocks then run at 50 ns (20 MHz). ``scan_en`` high shifts every chain by
+bypasses every reset synchronizer. Both clocks then run at 50 ns (20 MHz).
+Both resets must be held high while chains are shifted. Between shifts they
+may be asserted and released within their ``shift`` budget, 40% of the
+period after the edge of their clock, and the ``shift`` mode times them at
+every flop for recovery and removal. ``scan_en`` high shifts every chain by
 one bit a clock edge and opens every clock gate, and ``scan_en`` low for a
 cycle captures the functional inputs. ``scan_en`` has the budget of every
 port while shifting, 40% of the period after the ``clk`` edge, and is

@@ -201,7 +201,8 @@ capture and back, so it has the budget of every port while shifting: it
 must settle within 40% of the shift period after the ``clk`` edge and must
 not change before that edge. In ``func`` the two resets are asynchronous inputs, bounded
 in the SDC by ``set_max_delay`` to their synchronizers. In ``shift`` they
-drive the flops' resets directly.
+drive the flops' resets directly and are timed at every flop for recovery
+and removal, with the budget in the table.
 
 Symbol input
 ------------
@@ -219,10 +220,12 @@ unsigned. A symbol with ``w = 0`` is an erasure.
 ``sym_ready`` is low while the core is in reset. Otherwise it is high, and
 the block takes one symbol a cycle, except in these cases:
 
-* fill words are being sent to an engine,
-* the dispatcher is outside a frame, or holds a symbol that opens a frame,
-  and has no credit for the engine of the next frame,
-* the cycle after one of these cases ends, because ``sym_ready`` leaves a
+* Fill words are being sent to an engine. A fill of F words holds
+  ``sym_ready`` low for F - 1 to F + 1 cycles.
+* The dispatcher holds a symbol that opens a frame and has no credit for
+  the engine of that frame. At most three symbols after that one are taken
+  before ``sym_ready`` falls.
+* The cycle after one of these cases ends, because ``sym_ready`` leaves a
   flop.
 
 An open frame waits for its remaining symbols without limit.
@@ -299,7 +302,9 @@ between words and between frames.
 While ``out_ready`` is low, the collector keeps its frames, and an engine
 whose collector buffer still holds a frame waits before its last decoder
 pass. Once the engines hold all the frames they can, the dispatcher runs
-out of credits and ``sym_ready`` falls. No frame is lost or reordered,
+out of credits and ``sym_ready`` falls. They hold 16 frames, four an
+engine: two in its channel-store slots, one waiting for its last decoder
+pass and one in its collector buffer. No frame is lost or reordered,
 however long ``out_ready`` is held low.
 
 Register port
@@ -442,9 +447,29 @@ Writes to read-only registers are ignored.
 Unused bits of ``CONFIG``, ``CONTROL`` and ``STATUS`` read 0. ``WINDOW`` is
 the window length that the design was built with. Bits 7:4 of ``STATUS``
 are high from the engine's ``dec_done`` until the transfer of that frame's
-word 31. Bit 8 is high from the transfer of the symbol that opens a frame
-until the last word of the frame, symbol or fill, has been sent to its
-engine.
+word 31. Bit 8 is high from the ``clk`` edge after the transfer of the
+symbol that opens a frame until the edge after the last word of the frame,
+symbol or fill, has been sent to its engine. The bits and the credits
+pass the spine's pipeline stages, so their latencies depend on the engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - ``clk`` cycles
+   * - transfer of a frame's last symbol, or the sending of its last fill
+       word, at an idle engine
+     - rise of the engine's ``STATUS`` bit in 3:0
+     - 7 to 9 after the symbol, 5 after the fill word
+   * - transfer of word 31
+     - rise again of the ``STATUS`` bit in 3:0 of an engine waiting for
+       that collector buffer
+     - 3 (engines 2, 3) to 5 (engines 0, 1)
+   * - release of a slot, the last channel-store read of the fourth
+       demapper pass
+     - rise of ``sym_ready`` for an opener held for that engine's credit
+     - 2 (engines 0, 1) to 3 (engines 2, 3)
 
 Counters
 ~~~~~~~~
@@ -459,13 +484,16 @@ counter first and its high half next.
 
 ``FRAME_CYCLES_MAX`` keeps the longest frame time of any engine. The wait
 of an engine for its collector buffer is not counted, because ``st_busy`` is
-low meanwhile. For a frame that waited for nothing it equals the frame time
-of the schedule in the Pitta-IDD specification, section Iteration schedule.
+low meanwhile. For every frame, whether or not it waited, it equals the
+frame time of the schedule in the Pitta-IDD specification, section
+Iteration schedule.
 A frame is included by the time its word 31 is transferred.
 
 Counts are made in ``clk`` a few cycles after the event at the ports. Every
 count is made within 16 ``clk`` cycles of its event, so a testbench that
 compares a counter with its own count waits that long after the last event.
+After a core reset ``IN_STALL`` starts counting within four ``clk`` cycles
+of the rise of ``rst_n``.
 
 Meeting requests
 ----------------
@@ -562,8 +590,7 @@ in one of two ways, depending on whether ``reg_ack`` rose before the
   the core once the ``reg_clk`` side sees the core out of reset, made then
   and acknowledged as usual, and a read returns the value after the reset.
   The core may have made the access before the reset as well. A repeated
-  write of ``CLEAR`` has no further effect, because the counters are
-  already 0.
+  write of ``CLEAR`` also clears what was counted after the reset.
 * If ``reg_ack`` had risen, the access was made before the reset and
   ``reg_rdata`` holds the value read then. ``reg_ack`` falls at a
   ``reg_clk`` edge, possibly while ``reg_req`` is still high, and the port
@@ -586,7 +613,8 @@ a new request.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Both clocks must run during a reset.
+Both clocks must run during a reset. Outside a reset, ``reg_clk`` may stop
+between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -627,13 +655,15 @@ only later:
      - Outcome
    * - Symbol offered in the first ``clk`` cycle after ``rst_n`` rises
      - taken once ``sym_ready`` rises, no earlier than the third ``clk``
-       edge after the rise. It must carry ``sym_first`` to open a frame.
-   * - Register request raised in the first ``reg_clk`` cycle after
+       edge after the rise. ``sym_ready`` rises no later than the seventh
+       ``clk`` edge after the rise. It must carry ``sym_first`` to open a
+       frame.
+   * - Register request raised before the second ``reg_clk`` edge after
        ``rst_n`` rises
      - made once the ``reg_clk`` side sees the core out of reset.
        ``reg_ack`` rises no later than the eighth ``reg_clk`` edge after
        the rise, and a read returns the value after the reset.
-   * - Register request raised in the first ``reg_clk`` cycle after
+   * - Register request raised before the second ``reg_clk`` edge after
        ``reg_rst_n`` rises
      - registered once the port leaves reset. ``reg_ack`` rises no later
        than the tenth ``reg_clk`` edge after the rise.
@@ -650,7 +680,8 @@ on ``scan_in`` have no effect and ``scan_out`` must be ignored.
 
 In ``shift`` mode ``scan_mode`` is held high, which bypasses every reset
 synchronizer so that ``rst_n`` and ``reg_rst_n`` reset the flops directly.
-Both resets must be held high while chains are shifted. ``scan_en`` high
+Both resets must be held high while chains are shifted. Between shifts they
+may be asserted and released within their ``shift`` budget. ``scan_en`` high
 shifts the chains by one bit at each clock edge and turns on every clock
 gate. With ``scan_en`` low and ``scan_mode`` high, the flops capture their
 functional inputs and the clock gates follow their functional enables.

@@ -363,7 +363,7 @@ The loader writes each frame into the next free slot, alternating between
 the slots. A frame is ready for processing once its symbol 511 is written.
 Pass control takes the ready frame that arrived first. A slot is released
 when the last channel-store read of its frame's fourth demapper pass has been
-made, and ``ld_credit`` pulses once for each release. After reset both slots
+made, and ``ld_credit`` pulses once for each release, with that read. After reset both slots
 are free and no credit pulses: the dispatcher starts with two credits for
 each engine.
 
@@ -382,7 +382,8 @@ Engine ports
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously; released through
-       the engine's own reset synchronizer
+       the engine's own reset synchronizer. ``ld_valid`` stays low for the
+       first three ``clk`` edges after ``rst_n`` rises.
    * - ``ld_valid``, ``ld_data[31:0]``, ``ld_first``, ``ld_last``
      - in
      - one symbol word a cycle while ``ld_valid`` is high; ``ld_first``
@@ -402,11 +403,14 @@ Engine ports
    * - ``dec_ready``
      - in
      - level, high while the engine's collector buffer is free. It is
-       sampled once, at the start of the last decoder pass, which waits
-       until it is high. It may be delayed by pipeline registers.
+       sampled in the idle cycle before the last decoder pass. While it is
+       low the engine waits in that cycle with ``st_busy`` low, so
+       ``st_busy`` is high for the frame time of the schedule whether or
+       not the engine waited. It may be delayed by pipeline registers.
    * - ``st_start``
      - out
-     - pulses with the first demapper read of a frame
+     - pulses with the first demapper read of a frame. At an idle engine,
+       ``st_start`` follows ``ld_last`` by 4 cycles.
    * - ``st_busy``
      - out
      - high from ``st_start`` to ``dec_done``, both included, except while
@@ -430,13 +434,17 @@ The dispatcher registers the symbol input behind a skid buffer, so that
 ``sym_ready`` leaves a flop. It frames by count. A symbol with
 ``sym_first`` opens a frame of 512 symbols, symbols outside a frame are
 dropped, and a frame ended early by ``sym_last`` or by a new ``sym_first``
-is filled with zero words (weight 0, an erasure). Every case is counted.
+is filled with zero words (weight 0, an erasure). Every case is counted as
+the symbol leaves the port flops, by framing in transfer order, so that no
+count waits behind a fill or a credit wait in the skid buffer. STATUS bit 8
+is high while the sending side is inside a frame or an opener is
+transferred and not yet sent.
 The outcome of each placement of the marks is given in the Pitta-IDD
 interface, section Framing.
 
 Frames go to engines 0, 1, 2, 3, 0 and so on. A frame is sent to its engine
-only while the dispatcher holds a credit for it, and ``sym_ready`` stays low
-meanwhile. Fill words are sent one a cycle, with ``sym_ready`` low.
+only while the dispatcher holds a credit for it, and ``sym_ready`` falls
+while it waits. Fill words are sent one a cycle, with ``sym_ready`` low.
 
 Collector
 ~~~~~~~~~
@@ -473,7 +481,12 @@ to the core is withdrawn at the same time. ``reg_ack`` falls once
 ``reg_req`` is low and the completion has returned low. ``rst_n`` is
 synchronized into ``reg_clk`` and used there only as a synchronous control:
 while it is seen asserted, ``reg_ack`` is low and no new request is passed to
-the core. The handshake is specified in full in the Pitta-IDD interface.
+the core. A request whose completion was seen but not yet acknowledged when
+the core reset is seen is withdrawn and made again after the reset. The
+port flops of ``reg_write``, ``reg_addr`` and ``reg_wdata`` have no reset,
+because the core decodes them without a register in between and a reset
+would change them at any time in its access cycle. The handshake is
+specified in full in the Pitta-IDD interface.
 
 The hold register in ``clk`` has no reset, so that read data already on
 its way to ``reg_clk`` stays valid through a core reset.
@@ -559,7 +572,11 @@ Every synchronizer is a ``synchronizer`` or ``reset_sync`` wrapper of two
 
 No path between ``clk`` and ``reg_clk`` and no reset input is left
 unconstrained. Each one is bounded by ``set_max_delay``, with the reason
-below written beside it in the SDC, and has no hold check.
+below written beside it in the SDC, and has no hold check. In ``shift``
+the reset synchronizers are bypassed, so the three reset rows give way to
+input budgets with recovery and removal checked at every flop:
+``rst_n`` and ``reg_rst_n`` get 40% of the period at the top's pins and
+``rst_n`` half the period at an engine's pin.
 
 .. list-table::
    :header-rows: 1
