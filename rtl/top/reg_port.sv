@@ -111,14 +111,18 @@ module reg_port #(
           end
         end
 
+        // a core reset seen before the acknowledge withdraws the request, which stays pending and is made
+        // again once the core is seen out of reset
         REQUEST: begin
-          if (done_seen && core_running) begin
+          if (!core_running) begin
+            state       <= IDLE;
+            req_to_core <= 1'b0;
+          end else if (done_seen) begin
             state     <= LOAD;
             reg_rdata <= read_hold;
           end
         end
 
-        // a core reset seen before the acknowledge leaves the request pending, to be made again after it
         LOAD: begin
           if (core_running) begin
             state       <= ACK;
