@@ -85,6 +85,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# Interface rules: counts at the symbol transfer, STATUS bit 8, reads across rst_n, accesses cut by reg_rst_n.
+[[extra_bench]]
+top = "pitta_idd_rules_tb"
+files = ["tb/pitta_idd_rules_tb.sv"]
+plusargs = ["+test=count_at_transfer +seed=1", "+test=count_at_transfer +seed=2", "+test=status_in_frame +seed=3",
+            "+test=read_over_reset +seed=4", "+test=read_over_reset +seed=5", "+test=port_reset_tear +seed=6",
+            "+test=port_reset_tear +seed=7"]
+
 [files]
 synth = "$top_build/1_synth.v"
 odb = "$top_build/final.odb"
