@@ -22,7 +22,7 @@ EXPECT_FAIL := scripts/expect_fail
 
 .PHONY: release-figures signoff handoff signoff-run-engine signoff-run-top own-checks-netlist own-checks-rtl flat-timing flat-timing-tight \
   scan-shift four-state-engine four-state-netlist turnaround-engine turnaround-netlist utilization tm2-spacing \
-  check-withdrawn-all four-state-rtl turnaround-rtl reset-crossings bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
+  check-withdrawn-all four-state-rtl turnaround-rtl rules-bench reset-crossings bad-inputs antenna-strict flat-timing-scan-en-held pictures ir-edge-fed
 
 # whole runs of both levels, then the project's own checks
 # The engine is built to its GDS and views first, and the top in a make of its own, which then finds the
@@ -57,7 +57,7 @@ own-checks-netlist:
 
 own-checks-rtl:
 	@status=0; failed=; \
-	for target in four-state-rtl turnaround-rtl reset-crossings bad-inputs; do \
+	for target in rules-bench four-state-rtl turnaround-rtl reset-crossings bad-inputs; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks-rtl: PASS"; else echo "own-checks-rtl: FAIL in$$failed"; fi; \
@@ -146,6 +146,11 @@ check-withdrawn-all:
 	scripts/check_withdrawn.sh $(WITHDRAWN_NETLISTS)
 
 # each check once on a bad input
+# The sign-off's bench check runs only the bench that the design file names. The interface rules bench is an
+# extra bench there, which the mutants check runs with no mutant on, so it gets a verdict of its own here.
+rules-bench:
+	$(MAKE) --no-print-directory -f tb/sim.mk rules-run
+
 # reset-domain crossings of the top's RTL
 reset-crossings:
 	@mkdir -p $(CHECKS)/reset_crossings
