@@ -48,3 +48,13 @@ proc legalize {args} {
   }
   detailed_placement {*}$args
 }
+
+# Spare flops stay free for the tree builder, but they stand FIRM beside the other cells of their group, so a
+# repair that resizes one overlaps its neighbour (DPL-0033). They are held while each stage repairs.
+proc hold_spare_flops {held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch $held
+    }
+  }
+}
