@@ -2,7 +2,15 @@ set sdc_folder [file dirname [file normalize [info script]]]
 source $sdc_folder/clocks_func.sdc
 source $sdc_folder/environment.sdc
 source $sdc_folder/ports_func.sdc
-source $sdc_folder/resets_func.sdc
+
+# Both resets keep the functional bound of resets_func.sdc, without its hold exception. In shift they reach
+# every flop as inputs from 0 ns, and the synchronizers' own flops, which take the pins almost directly, miss
+# removal there unless hold repair pads them. The input delays give repair that start, and the bounds still
+# set the maximum.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] 0.0 [get_ports reg_rst_n]
 source $sdc_folder/crossings.sdc
 
 # scan_mode only changes while the clocks are held, so its paths are bounded by the 20 ns that every port

@@ -22,13 +22,13 @@ global_route -start_incremental
 # Repair on the extracted parasitics. The nets that repair creates have no
 # parasitics and read faster than they will be, so hold cells go only where
 # setup keeps 0.2 ns.
-hold_spare_flops 1
+set spare_masters [spare_flop_masters]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2 -max_buffer_percent 5
 set_dont_use $hold_cells
-hold_spare_flops 0
+puts "11_eco: [restore_spare_flops $spare_masters] spare flops given back their size"
 
 # diodes at the gates found near the antenna rule before the repair
 set gate_diodes [eco_gate_diodes $block $antenna_diode $weak_gates]

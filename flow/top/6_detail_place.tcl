@@ -2,19 +2,20 @@ source $::env(FLOW_DIR)/load.tcl
 estimate_parasitics -placement
 
 # port buffers, electrical repair and tie cells near their loads
-hold_spare_flops 1
+set spare_masters [spare_flop_masters]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
+puts "6_detail_place: [restore_spare_flops $spare_masters] spare flops given back their size"
 legalize -max_displacement {1500 800}
 estimate_parasitics -placement
 
 # setup repair at the slow corner
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts "6_detail_place: [restore_spare_flops $spare_masters] spare flops given back their size after setup repair"
 legalize -max_displacement {1500 800}
 check_placement -verbose
-hold_spare_flops 0
 estimate_parasitics -placement
 
 set reports $::env(REPORT_DIR)

@@ -137,7 +137,7 @@ clock_figures 7_cts_tree
 puts [stage_timing "7_cts: tree"]
 
 # setup, then hold at both corners with the delay cells freed
-hold_spare_flops 1
+set spare_masters [spare_flop_masters]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set cells_before_hold [llength [get_cells *]]
@@ -145,7 +145,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use $hold_cells
 puts "7_cts: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added by hold repair"
-hold_spare_flops 0
+puts "7_cts: [restore_spare_flops $spare_masters] spare flops given back their size"
 
 legalize -max_displacement $tree_displacement
 global_connect

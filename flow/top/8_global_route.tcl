@@ -70,8 +70,9 @@ estimate_parasitics -global_routing
 puts [stage_timing "8_global_route: first route"]
 
 # repair on routing estimates
-hold_spare_flops 1
+set spare_masters [spare_flop_masters]
 repair_design -slew_margin 10 -cap_margin 10
+puts "8_global_route: [restore_spare_flops $spare_masters] spare flops given back their size after electrical repair"
 global_route -start_incremental
 legalize -max_displacement {1500 800}
 global_route -end_incremental -allow_congestion
@@ -83,7 +84,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use $hold_cells
 puts "8_global_route: [expr {[llength [get_cells *]] - $cells_before}] cells added by timing repair"
-hold_spare_flops 0
+puts "8_global_route: [restore_spare_flops $spare_masters] spare flops given back their size"
 global_route -start_incremental
 legalize -max_displacement {1500 800}
 global_route -end_incremental -allow_congestion

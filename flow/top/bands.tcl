@@ -49,12 +49,29 @@ proc legalize {args} {
   detailed_placement {*}$args
 }
 
-# Spare flops stay free for the tree builder, but they stand FIRM beside the other cells of their group, so a
-# repair that resizes one overlaps its neighbour (DPL-0033). They are held while each stage repairs.
-proc hold_spare_flops {held} {
+# Spare flops stay free for the tree builder and for repair, which may not leave them resized: they stand FIRM
+# beside the other cells of their group, and a larger flop overlaps its neighbour (DPL-0033). Dont_touch would
+# stop buffering ahead of their scan pins (RSZ-3006), so each stage puts back the masters that it found.
+proc spare_flop_masters {} {
+  set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch $held
+      dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
+  return $masters
+}
+
+proc restore_spare_flops {masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+    }
+  }
+  return $restored
 }
