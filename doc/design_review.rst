@@ -34,11 +34,17 @@ release commit.
      - ``rst_n`` reaches the ``reg_clk`` side through its own
        synchronizer, ``reg_rdata`` is loaded in ``reg_clk`` when the
        completion is seen, ``reg_ack`` is low while either reset is seen,
-       and ``rst_n`` has a minimum length in ``reg_clk`` periods.
-     - bench run ``core_reset``
+       and ``rst_n`` has a minimum length in ``reg_clk`` periods. A request
+       that is not acknowledged when the core reset is seen is withdrawn
+       and made again after it.
+     - bench run ``core_reset``, and run ``read_over_reset`` of the
+       interface rules bench
      - closed, bench run ``core_reset`` passes at both levels, and on the
        top's synthesized and final netlists in its whole sign-off run
-       (``runs/closure_review.rst``)
+       (``runs/closure_review.rst``). Until release 1.3 a read whose
+       completion was seen before the core reset was acknowledged after it
+       with the value from before it, which ``read_over_reset`` shows
+       (``runs/release_1.3.rst``).
    * - DR-2
      - ``reg_addr`` may settle 20 ns after the ``reg_clk`` edge, but a
        request synchronized straight into ``clk`` reaches the core in two

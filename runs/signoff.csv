@@ -5,15 +5,15 @@ pitta_engine,bench_frame_interval_cycles,1083
 pitta_engine,cell_area_um2,761663
 pitta_engine,core_area_um2,1.79503e+06
 pitta_engine,die_area_um2,1.85311e+06
-pitta_engine,excepted_endpoints,9922
+pitta_engine,excepted_endpoints,8
 pitta_engine,exceptions,5
-pitta_engine,hold_slack_ns,0.052704
-pitta_engine,max_delays_ns,29.3475
+pitta_engine,hold_slack_ns,-0.1436
+pitta_engine,max_delays_ns,4.3475
 pitta_engine,period_ns,8.695
 pitta_engine,power_mw,39.6796
 pitta_engine,setup_slack_ns,0.184736
 pitta_engine,synth_cells,36141
-pitta_engine,timed_endpoints,35568
+pitta_engine,timed_endpoints,35563
 pitta_engine,wire_length_um,2.27583e+06
 pitta_idd,bench_cycles,48414
 pitta_idd,bench_frame_cycles,4331

@@ -19,51 +19,110 @@ pictures` from the release 1.2 run's GDS.
 
 ## Targets
 
+The release 1.3 column comes from the run recorded in `runs/release_1.3.rst`:
+the engine from `make signoff RECORD=--record` at commit 8cd25b7, and the
+top, after its first build stopped in detailed placement, from `make
+top-final` at commit 2a3e1c2 followed by the remaining steps of `make
+signoff` (`signoff-run-top RECORD=--record`, `own-checks-netlist`,
+`own-checks-rtl`, `handoff`), run by hand in the same build. At this commit
+the top's whole sign-off run had passed every check that it had finished
+(slack, crossings, bench, coverage, mutants, gatesim, IR, LVS, equivalence,
+power, routing and the rest) and was still in DRC, and the own checks on
+the netlists had passed flat timing, the scan flush and the four-state runs
+and were still running, so the cells that they fill say so.
 The release 1.2 column comes from the release run of release 1.2: `make
 signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
 build folder, followed by `signoff run --release` at both levels on the
-same build (`runs/release_1.2.rst`). The release 1.1 column is the
-baseline, from the release run of commit 9927617 (`runs/release_1.1.rst`).
-The top's figures rest on the engine's abstract and timing model, as its
-sign-off does, and the flat-timing rows read both netlists with their
-parasitics.
+same build (`runs/release_1.2.rst`). The top's figures rest on the engine's
+abstract and timing model, as its sign-off does, and the flat-timing rows
+read both netlists with their parasitics.
 
-| Target | Limit | Release 1.2 (a735698, release run) | Release 1.1 (9927617, release run) |
+| Target | Limit | Release 1.3 (see above) | Release 1.2 (a735698, release run) |
 |---|---|---|---|
-| Engine cells (synthesized, size check) | at most 38,000, size bar 54,000 | 36,131 (46,134 placed and routed, 1,420 of them spare) | 36,131 (44,432) |
-| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,285 (14,847 placed and routed, 2,035 of them spare) | 7,285 (12,314) |
-| Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles |
-| Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles |
-| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) | 6 cycles |
-| Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.090 ns (acquisition state to `beta[52]`) |
-| Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.024 ns |
-| Top setup, slow corner, routed and extracted | slack not negative | +0.245 ns (`done_seen[0]` to the counter bank) | +0.250 ns |
-| Top hold, fast corner, routed and extracted | slack not negative | +0.050 ns (between two collector lanes, shift) | +0.049 ns |
-| `scan_en` in the shift mode, both edges | slack not negative | setup +21.7 ns (top) and +19.6 ns (engines), slow; hold +0.35 ns (a spare flop of the south band) and +0.77 ns, fast | setup +21.9 ns (top) and +20.5 ns (engines), slow; hold +0.17 ns and +0.46 ns, fast |
-| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.185 ns (slow), hold +0.050 ns (fast) | setup +0.090 ns (slow), hold +0.002 ns (fast) |
-| Engine outline (goal) | die at most 1,904,000 um2, rectangle up to 1.5:1 | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged | 1,853,112 um2 |
-| Top outline (goal) | die at most 8,952,000 um2, near-square | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged | 8,733,121 um2 |
-| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs | 53.0% |
-| Top utilization on the scan-swapped netlist | none set | 29.9%, before the spares | 29.9% |
-| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um | no spare cell |
-| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top | longest 1,238 |
-| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) | engine 0.17% (2.01 mV, `VSS`), top 0.10% (1.23 mV, `VSS`) |
-| DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | clean |
-| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | no marker in either GDS | no marker |
-| Global-route overflow | 0 | engine 0, top 0 | 0 and 0 |
-| Detailed-route markers | 0 | engine 0, top 0 | 0 and 0 |
-| Clock-pin slew | at most 150 ps | engine 53.6 ps, top 72.0 ps | engine 129.0 ps, top 132.2 ps |
-| TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | no run over 50 um closer | no run over 50 um closer |
-| Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | none in 16 netlists of both levels | none in 16 netlists |
-| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners | engine 39.40 mW, top 168.5 mW |
-| Hand-off views (`make handoff`) | every view written and read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back | 24 files, every one read back |
-| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` | engine SIGNOFF PASS (29 checks), top (30); with `--release`, 30 and 31 |
+| Engine cells (synthesized, size check) | at most 38,000, size bar 54,000 | 36,131 (46,134 placed and routed, 1,420 of them spare), as release 1.2 | 36,131 (46,134 placed and routed, 1,420 of them spare) |
+| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | not yet read from the top's finished run | 7,285 (14,847 placed and routed, 2,035 of them spare) |
+| Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) |
+| Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles (`FIGURE frame_interval_cycles`) |
+| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL (`make own-checks-rtl`); the netlist runs were still running at this commit | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
+| Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
+| Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.053 ns (a spare flop to the next flop of its chain) |
+| Top setup, slow corner, routed and extracted | slack not negative | met (slack check passed); the flow's final report reads +0.274 ns | +0.245 ns (`done_seen[0]` to the counter bank) |
+| Top hold, fast corner, routed and extracted | slack not negative | met (slack check passed); the flow's final report reads +0.050 ns | +0.050 ns (between two collector lanes, shift) |
+| `scan_en` in the shift mode, both edges | slack not negative | setup +21.8 ns (top) and +19.7 ns (engines), slow; hold +0.26 ns (top, `u_spine_return.q[3]`) and +0.61 ns, fast | setup +21.7 ns (top) and +19.6 ns (engines), slow; hold +0.35 ns (a spare flop of the south band) and +0.77 ns, fast |
+| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.185 ns (func, slow), hold +0.050 ns (func, fast) and +0.002 ns (shift, fast, `rst_n` to an engine's reset synchronizer) | met at every corner and mode: setup +0.185 ns (slow), hold +0.050 ns (fast) |
+| Resets in the shift mode: recovery and removal at every flop, 20 ns budget at the top, half the period at the engine pin | slack not negative | top: met at every corner (whole sign-off run); engine alone: removal misses by 0.144 ns (slow) at its two reset-synchronizer flops, listed in `signoff/pending`; flat, both netlists: met, +0.222 ns (slow) and +0.002 ns (fast) at those flops | not timed (functional exceptions) |
+| Engine outline (goal) | die at most 1,904,000 um2, rectangle up to 1.5:1 | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged |
+| Top outline (goal) | die at most 8,952,000 um2, near-square | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged |
+| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | not yet measured on this layout | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs |
+| Top utilization on the scan-swapped netlist | none set | not yet measured on this layout | 29.9%, before the spares |
+| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | not yet measured on this layout | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
+| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1); the south band's chain 349 flops (337 in 1.2); 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
+| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`); top within the limit (IR check passed) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
+| DRC and LVS | clean | engine clean (3 of 3, 11 of 11); top LVS clean (10 of 10), DRC still running at this commit | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
+| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | not yet measured on this layout | no marker in either GDS |
+| Global-route overflow | 0 | engine 0, top 0 | engine 0, top 0 |
+| Detailed-route markers | 0 | engine 0, top 0 | engine 0, top 0 |
+| Clock-pin slew | at most 150 ps | engine 53.6 ps; top within the limit (clocks check passed) | engine 53.6 ps, top 72.0 ps |
+| TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | not yet measured on this layout | no run over 50 um closer |
+| Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | not yet measured on this layout | none in 16 netlists of both levels |
+| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, as release 1.2; top not yet read | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
+| Hand-off views (`make handoff`) | every view written and read back | not yet measured on this layout | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
+| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift, now listed in `signoff/pending`; top still running at this commit | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
 
-The spare groups, the loops' slack before and after, the clock-pin slew,
-the flat hold path and power are recorded in `runs/spare_cells.rst`, and
-the trial change of each level through the ECO path in
-`runs/eco_trial.rst`. Power at corners other than the typical one, and
-glitch power, are not measured (estimates, see the integration notes).
+
+The spare groups of release 1.2 are recorded in `runs/spare_cells.rst`.
+The trial change of each level through the ECO path (`eco/`, `make
+eco-trial-engine`, `make eco-trial-top`, `runs/eco_trial.rst`) runs at
+commit 6ae7046 on release 1.2's final databases. Release 1.3's layout needs
+no ECO of that kind, and the trial's top patch edits `reg_port.sv` as it
+stood before this release. Power at corners other than the typical one,
+and glitch power, are not measured (estimates, see the integration notes).
+
+## Release 1.3
+
+Release 1.3 mends four faults of the top's RTL against the interface and
+times both resets in the `shift` mode as the interface gives them, with no
+change of function, ports, cycle counts, clocks, modes, memories, outlines
+or pins (`runs/release_1.3.rst`):
+- The dispatcher counts FRAMES_IN, SYMBOLS_DROPPED, FRAMES_SHORT and
+  FRAMES_CUT at each symbol's transfer, by framing in transfer order, and
+  no longer when the symbol leaves its skid buffer, up to hundreds of
+  cycles later.
+- STATUS bit 8 is high while an opener is transferred and not yet sent.
+- A register access that is not acknowledged when the `reg_clk` side sees a
+  core reset is withdrawn and made again after it. Before, a read cut that
+  way was acknowledged with the value from before the reset.
+- The register port's write, address and write-data flops have no reset, so
+  a port reset can no longer tear the core's access. `make
+  reset-crossings` lists such crossings from the RTL: three registers
+  before, none after.
+- In `shift` the resets are timed as inputs with their 20 ns budget, with
+  recovery and removal at every flop that they reach through the
+  synchronizer bypass, and the top's flow pads the paths that would miss
+  removal.
+
+The interface rules bench (`tb/pitta_idd_rules_tb.sv`, `make rules-bench`)
+holds a test for each fault. The tests of the first three failed on
+release 1.2's RTL, and all pass on this release's. The fourth cannot show a
+tear in a zero-delay simulation and passes on both, and `make
+reset-crossings` shows that fault instead. The sign-off's `bench` check
+runs only the bench that `designs/pitta_idd.json` names, which is the
+locked bench. The rules bench is an `[[extra_bench]]` there, so the
+mutants check runs its seven runs with no mutant on and coverage counts
+them, and `make own-checks-rtl` (in CI and in `make signoff`) gives it a
+verdict of its own.
+
+Open and listed:
+- The engine's own sign-off run misses removal in `shift` at the two flops
+  of its reset synchronizer, by 0.144 ns at slow, because the engine's flow
+  SDC still carries the functional hold exception on `rst_n` and nothing
+  pads them. The row stands in `signoff/pending`. The assembled block meets
+  it in flat timing, by +0.002 ns at fast. The top's flow SDC already times
+  that minimum, and the engine's gets it with the next engine layout.
+- The sign-off's `bench` check does not run the rules bench (see above).
+- The run was not made from a fresh clone, and the top's first build
+  stopped in detailed placement (a resized spare flop), so its steps after
+  the engine were run by hand (`runs/release_1.3.rst`).
 
 ## Release 1.2
 
@@ -207,5 +266,7 @@ OpenROAD flow platform in `$FLOW_HOME`.
 | `make eco-trial-engine ECO_ENGINE_BASE=<engine build>` | the trial change of `eco/` mapped onto the engine's spares of a copy of that build's final database, routed in metal alone, and its trial sign-off run (`make eco-trial-top ECO_TOP_BASE=<top build> ECO_ENGINE_BASE=<engine build>` for the top) |
 | `make release-figures` | the figures that this README and the integration notes quote, read back from a finished build |
 | `make -f tb/sim.mk bench-run` | the bench's runs, built as the sign-off bench check builds them |
+| `make rules-bench` | the interface rules bench (`tb/pitta_idd_rules_tb.sv`), 7 runs with a verdict of their own; part of `make own-checks-rtl` |
+| `make reset-crossings` | the registers reset by one of the two resets that reach the other domain other than through a synchronizer, from the top's RTL; fails on any; part of `make own-checks-rtl` |
 
 `build/` holds every generated file and is not part of the repository.
