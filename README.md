@@ -19,17 +19,16 @@ pictures` from the release 1.2 run's GDS.
 
 ## Targets
 
-The release 1.3 column comes from the run recorded in `runs/release_1.3.rst`:
-the engine from `make signoff RECORD=--record` at commit 8cd25b7, and the
-top, after its first build stopped in detailed placement, from `make
-top-final` at commit 2a3e1c2 followed by the remaining steps of `make
-signoff` (`signoff-run-top RECORD=--record`, `own-checks-netlist`,
-`own-checks-rtl`, `handoff`), run by hand in the same build. At this commit
-the top's whole sign-off run had passed every check that it had finished
-(slack, crossings, bench, coverage, mutants, gatesim, IR, LVS, equivalence,
-power, routing and the rest) and was still in DRC, and the own checks on
-the netlists had passed flat timing, the scan flush and the four-state runs
-and were still running, so the cells that they fill say so.
+The release 1.3 column comes from the run recorded in
+`runs/release_1.3.rst`: the engine from `make signoff RECORD=--record` at
+commit 8cd25b7, and the top, after its first build stopped in detailed
+placement, from `make top-final` at commit 2a3e1c2 followed by the
+remaining steps of `make signoff` (`signoff-run-top RECORD=--record`,
+`own-checks-netlist`, `own-checks-rtl`, `handoff`), run by hand in the same
+build. At this commit the own checks on the netlists had passed flat
+timing, the scan flush and the four-state runs and were still running, so
+the cells that they fill say so.
+
 The release 1.2 column comes from the release run of release 1.2: `make
 signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
 build folder, followed by `signoff run --release` at both levels on the
@@ -40,14 +39,14 @@ read both netlists with their parasitics.
 | Target | Limit | Release 1.3 (see above) | Release 1.2 (a735698, release run) |
 |---|---|---|---|
 | Engine cells (synthesized, size check) | at most 38,000, size bar 54,000 | 36,131 (46,134 placed and routed, 1,420 of them spare), as release 1.2 | 36,131 (46,134 placed and routed, 1,420 of them spare) |
-| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | not yet read from the top's finished run | 7,285 (14,847 placed and routed, 2,035 of them spare) |
+| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,333 (14,923 placed and routed); the dispatcher gained 13 flops | 7,285 (14,847 placed and routed, 2,035 of them spare) |
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles (`FIGURE frame_interval_cycles`) |
 | Demapper turnaround | at most 8 cycles | 6 cycles on the RTL (`make own-checks-rtl`); the netlist runs were still running at this commit | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
 | Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
 | Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.053 ns (a spare flop to the next flop of its chain) |
-| Top setup, slow corner, routed and extracted | slack not negative | met (slack check passed); the flow's final report reads +0.274 ns | +0.245 ns (`done_seen[0]` to the counter bank) |
-| Top hold, fast corner, routed and extracted | slack not negative | met (slack check passed); the flow's final report reads +0.050 ns | +0.050 ns (between two collector lanes, shift) |
+| Top setup, slow corner, routed and extracted | slack not negative | +0.274 ns (`done_seen[0]` to the counter bank) | +0.245 ns (`done_seen[0]` to the counter bank) |
+| Top hold, fast corner, routed and extracted | slack not negative | +0.050 ns (between two collector lanes, on `SCD`) | +0.050 ns (between two collector lanes, shift) |
 | `scan_en` in the shift mode, both edges | slack not negative | setup +21.8 ns (top) and +19.7 ns (engines), slow; hold +0.26 ns (top, `u_spine_return.q[3]`) and +0.61 ns, fast | setup +21.7 ns (top) and +19.6 ns (engines), slow; hold +0.35 ns (a spare flop of the south band) and +0.77 ns, fast |
 | Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.185 ns (func, slow), hold +0.050 ns (func, fast) and +0.002 ns (shift, fast, `rst_n` to an engine's reset synchronizer) | met at every corner and mode: setup +0.185 ns (slow), hold +0.050 ns (fast) |
 | Resets in the shift mode: recovery and removal at every flop, 20 ns budget at the top, half the period at the engine pin | slack not negative | top: met at every corner (whole sign-off run); engine alone: removal misses by 0.144 ns (slow) at its two reset-synchronizer flops, listed in `signoff/pending`; flat, both netlists: met, +0.222 ns (slow) and +0.002 ns (fast) at those flops | not timed (functional exceptions) |
@@ -57,17 +56,17 @@ read both netlists with their parasitics.
 | Top utilization on the scan-swapped netlist | none set | not yet measured on this layout | 29.9%, before the spares |
 | Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | not yet measured on this layout | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
 | Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1); the south band's chain 349 flops (337 in 1.2); 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
-| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`); top within the limit (IR check passed) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
-| DRC and LVS | clean | engine clean (3 of 3, 11 of 11); top LVS clean (10 of 10), DRC still running at this commit | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
+| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
+| DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
 | Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | not yet measured on this layout | no marker in either GDS |
 | Global-route overflow | 0 | engine 0, top 0 | engine 0, top 0 |
 | Detailed-route markers | 0 | engine 0, top 0 | engine 0, top 0 |
-| Clock-pin slew | at most 150 ps | engine 53.6 ps; top within the limit (clocks check passed) | engine 53.6 ps, top 72.0 ps |
+| Clock-pin slew | at most 150 ps | engine 53.6 ps, top 71.4 ps | engine 53.6 ps, top 72.0 ps |
 | TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | not yet measured on this layout | no run over 50 um closer |
 | Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | not yet measured on this layout | none in 16 netlists of both levels |
-| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, as release 1.2; top not yet read | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
+| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, top 172.2 mW (+0.2% on release 1.2, the engines included), estimates for the other corners | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
 | Hand-off views (`make handoff`) | every view written and read back | not yet measured on this layout | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
-| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift, now listed in `signoff/pending`; top still running at this commit | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
+| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift; top SIGNOFF FAIL (29 checks passed), failing only on `levels`, which reads the engine's verdict; both rows stand in `signoff/pending`, so a run now ends SIGNOFF OPEN | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
 
 
 The spare groups of release 1.2 are recorded in `runs/spare_cells.rst`.
