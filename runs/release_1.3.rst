@@ -214,3 +214,91 @@ would have run them.
    * - detailed-route markers
      - 0
      - 0
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF FAIL pitta_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL pitta_idd (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+        fail pitta_engine: build/signoff/pitta_engine/report.json says FAIL
+
+Both runs wrote their figures to ``runs/signoff.csv``. The engine failed
+only on the removal items above, and the top only on ``levels``, which
+reads the engine's verdict. Both stand in ``signoff/pending``, so the
+design is not signed off in this release. The top's DRC took 3,668 s of its
+run.
+
+.. list-table:: Main figures, release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``pitta_engine`` 1.3
+     - ``pitta_engine`` 1.2
+     - ``pitta_idd`` 1.3
+     - ``pitta_idd`` 1.2
+   * - synthesized cells, size check
+     - 36,131
+     - 36,131
+     - 7,333
+     - 7,285
+   * - placed and routed cells
+     - 46,134
+     - 46,134
+     - 14,923
+     - 14,847
+   * - cell area, routed
+     - 761,663 um2
+     - 761,663 um2
+     - 494,288 um2
+     - 491,938 um2
+   * - setup slack, slow corner
+     - +0.185 ns
+     - +0.185 ns
+     - +0.274 ns (``done_seen[0]`` to ``counter_value[226]``)
+     - +0.245 ns
+   * - hold slack, fast corner, ``func``
+     - +0.053 ns
+     - +0.053 ns
+     - +0.050 ns (between two collector lanes, on ``SCD``)
+     - +0.050 ns
+   * - removal, ``shift``, worst corner
+     - -0.144 ns (slow, ``u_reset_sync``)
+     - not timed
+     - met
+     - not timed
+   * - clock-pin slew, typical corner
+     - 53.6 ps
+     - 53.6 ps
+     - 71.4 ps
+     - 72.0 ps
+   * - port-register skew, slow corner
+     - 0.439 ns
+     - 0.439 ns
+     - 0.444 ns
+     - 0.312 ns
+   * - static IR drop, worse rail
+     - 0.09% (1.03 mV, ``VSS``)
+     - 0.09%
+     - 0.17% (2.08 mV, ``VSS``)
+     - 0.17%
+   * - power, typical corner, workload
+     - 39.68 mW
+     - 39.68 mW
+     - 172.2 mW (engines included)
+     - 171.9 mW
+   * - mutants caught, all and control (own bench)
+     - 86.7% and 80%
+     - 86.7% and 80%
+     - 96.7% and 85%
+     - 96.7% and 85%
+   * - excepted endpoints
+     - 8
+     - 9,922
+     - 1,192
+     - 11,194
+
+The excepted endpoints fell because ``shift`` no longer excepts the resets:
+9,914 endpoints of the engine and 10,002 of the top were covered by the
+reset exceptions of that mode and are now timed.

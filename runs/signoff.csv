@@ -18,16 +18,16 @@ pitta_engine,wire_length_um,2.27583e+06
 pitta_idd,bench_cycles,48414
 pitta_idd,bench_frame_cycles,4331
 pitta_idd,bench_frame_interval_cycles,1083
-pitta_idd,cell_area_um2,491938
+pitta_idd,cell_area_um2,494288
 pitta_idd,core_area_um2,8.56623e+06
 pitta_idd,die_area_um2,8.73312e+06
-pitta_idd,excepted_endpoints,11194
+pitta_idd,excepted_endpoints,1192
 pitta_idd,exceptions,17
-pitta_idd,hold_slack_ns,0.050345
+pitta_idd,hold_slack_ns,0.05018
 pitta_idd,max_delays_ns,98.695
 pitta_idd,period_ns,8.695
-pitta_idd,power_mw,171.878
-pitta_idd,setup_slack_ns,0.245169
-pitta_idd,synth_cells,7332
-pitta_idd,timed_endpoints,36090
-pitta_idd,wire_length_um,1.06339e+06
+pitta_idd,power_mw,172.225
+pitta_idd,setup_slack_ns,0.273842
+pitta_idd,synth_cells,7390
+pitta_idd,timed_endpoints,36157
+pitta_idd,wire_length_um,1.06385e+06
