@@ -83,7 +83,7 @@ block, the engines' registers included, with the clock pin undriven. The
 timing arcs of every port already count the block's insertion, so the
 chip's timing adds only its own tree up to the pin.
 
-.. list-table:: Clock insertion in the top's Liberty (release 1.2 run, ``runs/release_1.2.rst``)
+.. list-table:: Clock insertion in the top's Liberty (release 1.3 run, ``runs/release_1.3.rst``)
    :header-rows: 1
 
    * - Corner
@@ -92,24 +92,24 @@ chip's timing adds only its own tree up to the pin.
      - ``reg_clk`` minimum
      - ``reg_clk`` maximum
    * - slow, 1.08 V, 125 C
-     - 3.10 ns
-     - 4.10 ns
-     - 0.30 ns
-     - 0.47 ns
+     - 3.02 ns
+     - 4.07 ns
+     - 0.28 ns
+     - 0.44 ns
    * - typical, 1.20 V, 25 C
-     - 1.97 ns
-     - 2.69 ns
-     - 0.20 ns
-     - 0.31 ns
+     - 1.92 ns
+     - 2.65 ns
+     - 0.19 ns
+     - 0.29 ns
    * - fast, 1.32 V, -40 C
-     - 1.33 ns
-     - 1.89 ns
-     - 0.14 ns
-     - 0.21 ns
+     - 1.29 ns
+     - 1.86 ns
+     - 0.13 ns
+     - 0.20 ns
 
 The port budgets are counted from the register nearest the mean clock
-arrival (3.91 ns at slow, 2.44 ns at typical and 1.62 ns at fast in the
-release 1.2 run), which the hand-off SDC names as each budget's reference pin.
+arrival (3.82 ns at slow, 2.38 ns at typical and 1.58 ns at fast in the
+release 1.3 run), which the hand-off SDC names as each budget's reference pin.
 The chip's tree should therefore balance the ``clk`` pin to that mean,
 never to the maximum, which is the latest engine register.
 ``reg_clk`` reaches only the register port's ``reg_clk`` side (38 scan
@@ -183,11 +183,11 @@ timed at both edges in the ``shift`` mode.
    * - 16
      - south band
      - ``clk``
-     - 337, 52 of them spare
+     - 349, 52 of them spare
    * - 17 to 20
      - north band, core side
      - ``clk``
-     - 1,187 to 1,189, 74 spare over the four
+     - 1,188 or 1,189, 74 spare over the four
    * - 21
      - north band, ``reg_clk`` side
      - ``reg_clk``
