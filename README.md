@@ -55,7 +55,7 @@ read both netlists with their parasitics.
 | Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | not yet measured on this layout | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs |
 | Top utilization on the scan-swapped netlist | none set | not yet measured on this layout | 29.9%, before the spares |
 | Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | not yet measured on this layout | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
-| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1); the south band's chain 349 flops (337 in 1.2); 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
+| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each); the south band's chain 349 flops (337 in 1.2); 46 spare flops in each engine, 130 at the top; 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
 | Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
 | DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
 | Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | not yet measured on this layout | no marker in either GDS |
@@ -65,7 +65,7 @@ read both netlists with their parasitics.
 | TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | not yet measured on this layout | no run over 50 um closer |
 | Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | not yet measured on this layout | none in 16 netlists of both levels |
 | Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, top 172.2 mW (+0.2% on release 1.2, the engines included), estimates for the other corners | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
-| Hand-off views (`make handoff`) | every view written and read back | not yet measured on this layout | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
+| Hand-off views (`make handoff`) | every view written and read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
 | Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift; top SIGNOFF FAIL (29 checks passed), failing only on `levels`, which reads the engine's verdict; both rows stand in `signoff/pending`, so a run now ends SIGNOFF OPEN | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
 
 
