@@ -302,3 +302,43 @@ run.
 The excepted endpoints fell because ``shift`` no longer excepts the resets:
 9,914 endpoints of the engine and 10,002 of the top were covered by the
 reset exceptions of that mode and are now timed.
+
+Own checks and CI
+-----------------
+
+The own checks ran on this build as the targets of ``make
+own-checks-netlist``, ``make own-checks-rtl`` and ``make handoff``. To save
+time, the targets after the turnaround runs were split into two jobs, the
+stricter antenna deck alone and the rest in their order, each logged under
+``build/signoff_steps2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, both modes, three corners
+     - PASS: setup +0.185 ns (func, slow), hold +0.050 ns (func, fast), +0.002 ns (shift, fast)
+   * - ``scan_en`` in shift
+     - PASS: setup +21.8 ns (top), +19.7 ns (engines); hold +0.26 ns and +0.61 ns (fast)
+   * - flat timing on its two bad inputs
+     - rejected as expected
+   * - scan flush
+     - PASS: 4 chains of the engine (4,996 flops), 22 of the top (25,126 flops)
+   * - four-state runs on both netlists
+     - PASS: no unknown control output over 5,239 cycles
+   * - turnaround on the engine's netlist under the top's RTL
+     - PASS: longest 6 cycles, limit 8
+   * - utilization
+     - PASS: engine 53.0%, top 30.0%
+   * - TopMetal2 spacing
+     - PASS
+   * - withdrawn shapes
+     - PASS: none in 16 netlists
+   * - spare reports
+     - PASS: engine 83 groups, worst 99.03 um; top 115 groups, worst 97.53 um; the bad input rejected
+   * - hand-off views
+     - PASS: 24 views, each read back
+
+CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed on 8cd25b7 in
+2,664 s and on 5f30684 in 2,263 s: ``ci: 13 passed, 0 failed``.

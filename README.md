@@ -25,9 +25,8 @@ commit 8cd25b7, and the top, after its first build stopped in detailed
 placement, from `make top-final` at commit 2a3e1c2 followed by the
 remaining steps of `make signoff` (`signoff-run-top RECORD=--record`,
 `own-checks-netlist`, `own-checks-rtl`, `handoff`), run by hand in the same
-build. At this commit the own checks on the netlists had passed flat
-timing, the scan flush and the four-state runs and were still running, so
-the cells that they fill say so.
+build. At this commit the stricter antenna deck and the turnaround run on
+both final netlists were still running, so the cells that they fill say so.
 
 The release 1.2 column comes from the release run of release 1.2: `make
 signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
@@ -42,7 +41,7 @@ read both netlists with their parasitics.
 | Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,333 (14,923 placed and routed); the dispatcher gained 13 flops | 7,285 (14,847 placed and routed, 2,035 of them spare) |
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles (`FIGURE frame_interval_cycles`) |
-| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL (`make own-checks-rtl`); the netlist runs were still running at this commit | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
+| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL and on the engine's netlist under the top's RTL; the run on both final netlists was still running at this commit | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
 | Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
 | Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.053 ns (a spare flop to the next flop of its chain) |
 | Top setup, slow corner, routed and extracted | slack not negative | +0.274 ns (`done_seen[0]` to the counter bank) | +0.245 ns (`done_seen[0]` to the counter bank) |
@@ -52,9 +51,9 @@ read both netlists with their parasitics.
 | Resets in the shift mode: recovery and removal at every flop, 20 ns budget at the top, half the period at the engine pin | slack not negative | top: met at every corner (whole sign-off run); engine alone: removal misses by 0.144 ns (slow) at its two reset-synchronizer flops, listed in `signoff/pending`; flat, both netlists: met, +0.222 ns (slow) and +0.002 ns (fast) at those flops | not timed (functional exceptions) |
 | Engine outline (goal) | die at most 1,904,000 um2, rectangle up to 1.5:1 | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged |
 | Top outline (goal) | die at most 8,952,000 um2, near-square | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged |
-| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | not yet measured on this layout | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs |
-| Top utilization on the scan-swapped netlist | none set | not yet measured on this layout | 29.9%, before the spares |
-| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | not yet measured on this layout | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
+| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | 53.0%, before the spares, as release 1.2 | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs |
+| Top utilization on the scan-swapped netlist | none set | 30.0%, before the spares | 29.9%, before the spares |
+| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 97.5 um, mean 46.3 um | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
 | Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each); the south band's chain 349 flops (337 in 1.2); 46 spare flops in each engine, 130 at the top; 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
 | Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
 | DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
@@ -62,8 +61,8 @@ read both netlists with their parasitics.
 | Global-route overflow | 0 | engine 0, top 0 | engine 0, top 0 |
 | Detailed-route markers | 0 | engine 0, top 0 | engine 0, top 0 |
 | Clock-pin slew | at most 150 ps | engine 53.6 ps, top 71.4 ps | engine 53.6 ps, top 72.0 ps |
-| TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | not yet measured on this layout | no run over 50 um closer |
-| Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | not yet measured on this layout | none in 16 netlists of both levels |
+| TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | no run over 50 um closer | no run over 50 um closer |
+| Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | none in 16 netlists of both levels | none in 16 netlists of both levels |
 | Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, top 172.2 mW (+0.2% on release 1.2, the engines included), estimates for the other corners | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
 | Hand-off views (`make handoff`) | every view written and read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
 | Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift; top SIGNOFF FAIL (29 checks passed), failing only on `levels`, which reads the engine's verdict; both rows stand in `signoff/pending`, so a run now ends SIGNOFF OPEN | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
