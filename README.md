@@ -110,6 +110,11 @@ mutants check runs its seven runs with no mutant on and coverage counts
 them, and `make own-checks-rtl` (in CI and in `make signoff`) gives it a
 verdict of its own.
 
+Release 1.3 is not signed off. The engine's recorded run failed only on
+removal in `shift` at two flops, and the top's only on `levels`, which
+reads the engine's verdict. Every other check of both runs passed, and
+both rows stand in `signoff/pending`.
+
 Open and listed:
 - The engine's own sign-off run misses removal in `shift` at the two flops
   of its reset synchronizer, by 0.144 ns at slow, because the engine's flow
