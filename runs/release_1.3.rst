@@ -327,7 +327,7 @@ stricter antenna deck alone and the rest in their order, each logged under
      - PASS: 4 chains of the engine (4,996 flops), 22 of the top (25,126 flops)
    * - four-state runs on both netlists
      - PASS: no unknown control output over 5,239 cycles
-   * - turnaround on the engine's netlist under the top's RTL
+   * - turnaround on the engine's netlist under the top's RTL, and on both final netlists
      - PASS: longest 6 cycles, limit 8
    * - utilization
      - PASS: engine 53.0%, top 30.0%

@@ -25,8 +25,8 @@ commit 8cd25b7, and the top, after its first build stopped in detailed
 placement, from `make top-final` at commit 2a3e1c2 followed by the
 remaining steps of `make signoff` (`signoff-run-top RECORD=--record`,
 `own-checks-netlist`, `own-checks-rtl`, `handoff`), run by hand in the same
-build. At this commit the stricter antenna deck and the turnaround run on
-both final netlists were still running, so the cells that they fill say so.
+build. At this commit the stricter antenna deck was still running, so the
+cell that it fills says so.
 
 The release 1.2 column comes from the release run of release 1.2: `make
 signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
@@ -41,7 +41,7 @@ read both netlists with their parasitics.
 | Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,333 (14,923 placed and routed); the dispatcher gained 13 flops | 7,285 (14,847 placed and routed, 2,035 of them spare) |
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles (`FIGURE frame_interval_cycles`) |
-| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL and on the engine's netlist under the top's RTL; the run on both final netlists was still running at this commit | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
+| Demapper turnaround | at most 8 cycles | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
 | Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
 | Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.053 ns (a spare flop to the next flop of its chain) |
 | Top setup, slow corner, routed and extracted | slack not negative | +0.274 ns (`done_seen[0]` to the counter bank) | +0.245 ns (`done_seen[0]` to the counter bank) |
