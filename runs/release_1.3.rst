@@ -339,6 +339,10 @@ stricter antenna deck alone and the rest in their order, each logged under
      - PASS: engine 83 groups, worst 99.03 um; top 115 groups, worst 97.53 um; the bad input rejected
    * - hand-off views
      - PASS: 24 views, each read back
+   * - ``own-checks-rtl``: rules bench, four-state, turnaround, reset crossings, every check's bad input
+     - PASS: 7 rules-bench runs, no unknown control output, 6 cycles, no crossing, every bad input rejected
+   * - stricter antenna deck
+     - engine GDS: PASS, no marker; top GDS: still running at this commit
 
 CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed on 8cd25b7 in
 2,664 s and on 5f30684 in 2,263 s: ``ci: 13 passed, 0 failed``.
