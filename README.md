@@ -25,8 +25,7 @@ commit 8cd25b7, and the top, after its first build stopped in detailed
 placement, from `make top-final` at commit 2a3e1c2 followed by the
 remaining steps of `make signoff` (`signoff-run-top RECORD=--record`,
 `own-checks-netlist`, `own-checks-rtl`, `handoff`), run by hand in the same
-build. At this commit the stricter antenna deck was still running, so the
-cell that it fills says so.
+build. Every own check of these steps passed.
 
 The release 1.2 column comes from the release run of release 1.2: `make
 signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
@@ -57,7 +56,7 @@ read both netlists with their parasitics.
 | Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each); the south band's chain 349 flops (337 in 1.2); 46 spare flops in each engine, 130 at the top; 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
 | Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
 | DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
-| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | not yet measured on this layout | no marker in either GDS |
+| Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | no marker in either GDS | no marker in either GDS |
 | Global-route overflow | 0 | engine 0, top 0 | engine 0, top 0 |
 | Detailed-route markers | 0 | engine 0, top 0 | engine 0, top 0 |
 | Clock-pin slew | at most 150 ps | engine 53.6 ps, top 71.4 ps | engine 53.6 ps, top 72.0 ps |
