@@ -354,10 +354,10 @@ run before the clock tree and detailed routing.
      - engine 761,663, top 491,938
    * - ``release_1.3`` (``make signoff RECORD=--record`` for the engine; the top's steps by hand after its first build stopped)
      - 8cd25b7 (engine), 2a3e1c2 (top)
-     - both levels from RTL to GDS, the engine's whole sign-off run (FAIL on removal in shift alone, now pending), the top's whole sign-off run and the own checks (see ``runs/release_1.3.rst``); the top's first build, at 8cd25b7, stopped in detailed placement on a resized spare flop (DPL-0033), and the build at ca50d68 on buffering ahead of a held spare flop (RSZ-3006)
-     - engine +0.185, top +0.274 (flow)
+     - both levels from RTL to GDS, the engine's whole sign-off run (FAIL on removal in shift alone), the top's (FAIL on ``levels`` alone), both now pending, every own check (PASS) and the hand-off views (see ``runs/release_1.3.rst``); the top's first build, at 8cd25b7, stopped in detailed placement on a resized spare flop (DPL-0033), and the build at ca50d68 on buffering ahead of a held spare flop (RSZ-3006)
+     - engine +0.185, top +0.274
      - 0
      - engine 0.053 ns, top 0.050 ns (fast)
      - 0
-     - 0 (router)
-     - engine 761,663
+     - 0 (router and drc)
+     - engine 761,663, top 494,288
