@@ -403,10 +403,13 @@ Engine ports
    * - ``dec_ready``
      - in
      - level, high while the engine's collector buffer is free. It is
-       sampled in the idle cycle before the last decoder pass. While it is
-       low the engine waits in that cycle with ``st_busy`` low, so
-       ``st_busy`` is high for the frame time of the schedule whether or
-       not the engine waited. It may be delayed by pipeline registers.
+       sampled in the cycle before the last write of the fourth demapper
+       pass and, while it is low, in every cycle after. The last decoder
+       pass starts three cycles after the cycle in which it is sampled
+       high. While it is low the engine waits with ``st_busy`` low from
+       the idle cycle before the last decoder pass, so ``st_busy`` is high
+       for the frame time of the schedule whether or not the engine
+       waited. It may be delayed by pipeline registers.
    * - ``st_start``
      - out
      - pulses with the first demapper read of a frame. At an idle engine,
