@@ -13,6 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 ENGINE_SDC ?= constraints/pitta_engine/flow.sdc
+ENGINE_ECO_SDC ?= constraints/pitta_engine/eco.sdc
 # a flow SDC and the files that it sources, which are all that the flow stages read
 sdc_closure = $(1) $(addprefix $(dir $(1)),$(shell sed -n 's|^source \$$sdc_folder/||p' $(1)))
 ENGINE_SDC_FILES := $(call sdc_closure,$(ENGINE_SDC))
@@ -23,7 +24,7 @@ CLOCK_PERIOD := 8.695
 export THREADS TIMING_DRIVEN PLATFORM_DIR CLOCK_PERIOD
 export FLOW_DIR := $(CURDIR)/flow
 export ENGINE_DIR := $(CURDIR)/$(ENGINE)
-export MEMORIES ENGINE_SDC
+export MEMORIES ENGINE_SDC ENGINE_ECO_SDC
 
 OPENROAD := openroad -no_init -exit
 STAMP := flow/common/stamp.sh
@@ -122,7 +123,7 @@ $(STAMPS)/11_fill: $(ENGINE)/10_detail_route.odb FORCE
 	@$(STAMP) $@ $< $(STAGE_INPUTS)
 
 $(STAMPS)/12_eco: $(ENGINE)/11_fill.odb FORCE
-	@$(STAMP) $@ $< $(STAGE_INPUTS) flow/engine/12_eco_parasitics.tcl flow/engine/extraction.tcl
+	@$(STAMP) $@ $< $(STAGE_INPUTS) flow/engine/12_eco_parasitics.tcl flow/engine/extraction.tcl $(ENGINE_ECO_SDC)
 
 # a repair round on extracted parasitics, which are written in a session of their own
 $(ENGINE)/12_eco.odb: $(STAMPS)/12_eco

@@ -10,11 +10,16 @@ set sram_input_slew_limit 0.5952
 foreach corner $corners {
   read_spef -corner $corner $::env(ENGINE_DIR)/12_eco_parasitics_$corner.spef
 }
-read_constraints_after_tree
+# the flow's constraints with the removal of rst_n timed as in shift mode
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_ECO_SDC)
+set_propagated_clock [all_clocks]
 foreach corner $corners {
   puts [format "12_eco: before repair, %s worst setup %.3f ns, worst hold %.3f ns" $corner \
     [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
 }
+
+report_checks -path_delay min -to [get_pins u_reset_sync.u_stage*/RESET_B] -format end
 
 # placement and connectivity before the repair
 source $::env(FLOW_DIR)/common/eco.tcl
@@ -156,8 +161,15 @@ foreach port [$block getBTerms] {
     lappend input_nets [$port getNet]
   }
 }
+# The exception is the buffer of rst_n, whose net feeds the synchronizer's two flops directly: hold cells
+# in front of them pad the removal of those two alone.
+set reset_port_net [[$block findBTerm rst_n] getNet]
 foreach inst [$block getInsts] {
   if {[string match port_buffer_* [$inst getName]]} {
+    if {[[[$inst findITerm A] getNet] getName] eq [$reset_port_net getName]} {
+      puts "12_eco: [[[$inst findITerm X] getNet] getName], behind rst_n, left free for hold repair"
+      continue
+    }
     lappend input_nets [[$inst findITerm X] getNet]
   }
 }
@@ -167,6 +179,7 @@ foreach net $input_nets {
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -max_buffer_percent 5
 set_dont_use $hold_cells
+report_checks -path_delay min -to [get_pins u_reset_sync.u_stage*/RESET_B] -format end
 foreach net $input_nets {
   $net setDoNotTouch 0
 }
