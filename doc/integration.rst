@@ -83,7 +83,7 @@ block, the engines' registers included, with the clock pin undriven. The
 timing arcs of every port already count the block's insertion, so the
 chip's timing adds only its own tree up to the pin.
 
-.. list-table:: Clock insertion in the top's Liberty (release 1.3 run, ``runs/release_1.3.rst``)
+.. list-table:: Clock insertion in the top's Liberty (release 1.4 run, ``runs/release_1.4.rst``)
    :header-rows: 1
 
    * - Corner
@@ -109,7 +109,7 @@ chip's timing adds only its own tree up to the pin.
 
 The port budgets are counted from the register nearest the mean clock
 arrival (3.82 ns at slow, 2.38 ns at typical and 1.58 ns at fast in the
-release 1.3 run), which the hand-off SDC names as each budget's reference pin.
+release 1.4 run), which the hand-off SDC names as each budget's reference pin.
 The chip's tree should therefore balance the ``clk`` pin to that mean,
 never to the maximum, which is the latest engine register.
 ``reg_clk`` reaches only the register port's ``reg_clk`` side (38 scan

@@ -361,3 +361,12 @@ run before the clock tree and detailed routing.
      - 0
      - 0 (router and drc)
      - engine 761,663, top 494,288
+   * - ``release_1.4`` (``make engine-final``, ``make signoff RECORD=--record``, the two whole runs again by hand, then ``--release`` at both levels)
+     - 2f45251 (engine and top build), f325647 (whole runs)
+     - the engine from its repair round after the route, with removal of ``rst_n`` timed as in shift; the top from its floorplan; both whole sign-off runs and both ``--release`` runs SIGNOFF PASS, every own check (PASS) and the hand-off views (see ``runs/release_1.4.rst``); the first engine run failed only on release 1.3's stale pending row, and its first repair round, with both edges of ``rst_n``'s input delay set, was stopped at -1.0 ns of recovery after adding 1,283 cells
+     - engine +0.183, top +0.274
+     - 0
+     - engine 0.053 ns, top 0.050 ns (fast)
+     - 0
+     - 0 (router and drc)
+     - engine 761,680, top 494,288

@@ -19,61 +19,95 @@ pictures` from the release 1.2 run's GDS.
 
 ## Targets
 
-The release 1.3 column comes from the run recorded in
-`runs/release_1.3.rst`: the engine from `make signoff RECORD=--record` at
-commit 8cd25b7, and the top, after its first build stopped in detailed
-placement, from `make top-final` at commit 2a3e1c2 followed by the
-remaining steps of `make signoff` (`signoff-run-top RECORD=--record`,
-`own-checks-netlist`, `own-checks-rtl`, `handoff`), run by hand in the same
-build. Every own check of these steps passed.
+The release 1.4 column comes from the run recorded in
+`runs/release_1.4.rst`, in the build folder of release 1.3's run: `make
+engine-final` at commit 2f45251, which ran the engine from its repair round
+after the route, since the stamps found every earlier stage's inputs
+unchanged, then `make signoff RECORD=--record`, which built the top from
+its floorplan and ran the own checks and the hand-off views. The two whole
+sign-off runs were made again by hand at commit f325647 in the same build,
+after the first engine run had failed only on a stale pending row, and
+`signoff run --release` followed at both levels. Every own check passed.
 
-The release 1.2 column comes from the release run of release 1.2: `make
-signoff RECORD=--record` from a fresh clone of commit a735698 into an empty
-build folder, followed by `signoff run --release` at both levels on the
-same build (`runs/release_1.2.rst`). The top's figures rest on the engine's
-abstract and timing model, as its sign-off does, and the flat-timing rows
-read both netlists with their parasitics.
+The release 1.3 column comes from release 1.3's run (`runs/release_1.3.rst`).
+The top's figures rest on the engine's abstract and timing model, as its
+sign-off does, and the flat-timing rows read both netlists with their
+parasitics.
 
-| Target | Limit | Release 1.3 (see above) | Release 1.2 (a735698, release run) |
+| Target | Limit | Release 1.4 (see above) | Release 1.3 (see `runs/release_1.3.rst`) |
 |---|---|---|---|
-| Engine cells (synthesized, size check) | at most 38,000, size bar 54,000 | 36,131 (46,134 placed and routed, 1,420 of them spare), as release 1.2 | 36,131 (46,134 placed and routed, 1,420 of them spare) |
-| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,333 (14,923 placed and routed); the dispatcher gained 13 flops | 7,285 (14,847 placed and routed, 2,035 of them spare) |
+| Engine cells (synthesized, size check) | at most 38,000, size bar 54,000 | 36,131 (46,135 placed and routed, 1,420 of them spare); the repair round added one hold cell | 36,131 (46,134 placed and routed, 1,420 of them spare), as release 1.2 |
+| Top cells (synthesized, size check) | at most 10,000, size bar 30,000 | 7,333 (14,923 placed and routed), as release 1.3 | 7,333 (14,923 placed and routed); the dispatcher gained 13 flops |
 | Engine frame time | at most 4,600 cycles | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) | 4,331 cycles (`FIGURE frame_cycles`, bench run `workload`) |
 | Block frame interval | at most 1,150 cycles | 1,083 cycles (`FIGURE frame_interval_cycles`) | 1,083 cycles (`FIGURE frame_interval_cycles`) |
 | Demapper turnaround | at most 8 cycles | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) | 6 cycles on the RTL, on the engine's netlist and on both final netlists (`make own-checks-netlist`, `make own-checks-rtl`) |
-| Engine setup, slow corner, routed and extracted | slack not negative | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
+| Engine setup, slow corner, routed and extracted | slack not negative | +0.183 ns (`beta[16]` to `u_output.pair_max[133]`) | +0.185 ns (`beta[16]` to `u_output.pair_max[133]`) |
 | Engine hold, fast corner, routed and extracted | slack not negative | +0.053 ns (a spare flop to the next flop of its chain) | +0.053 ns (a spare flop to the next flop of its chain) |
-| Top setup, slow corner, routed and extracted | slack not negative | +0.274 ns (`done_seen[0]` to the counter bank) | +0.245 ns (`done_seen[0]` to the counter bank) |
-| Top hold, fast corner, routed and extracted | slack not negative | +0.050 ns (between two collector lanes, on `SCD`) | +0.050 ns (between two collector lanes, shift) |
-| `scan_en` in the shift mode, both edges | slack not negative | setup +21.8 ns (top) and +19.7 ns (engines), slow; hold +0.26 ns (top, `u_spine_return.q[3]`) and +0.61 ns, fast | setup +21.7 ns (top) and +19.6 ns (engines), slow; hold +0.35 ns (a spare flop of the south band) and +0.77 ns, fast |
-| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.185 ns (func, slow), hold +0.050 ns (func, fast) and +0.002 ns (shift, fast, `rst_n` to an engine's reset synchronizer) | met at every corner and mode: setup +0.185 ns (slow), hold +0.050 ns (fast) |
-| Resets in the shift mode: recovery and removal at every flop, 20 ns budget at the top, half the period at the engine pin | slack not negative | top: met at every corner (whole sign-off run); engine alone: removal misses by 0.144 ns (slow) at its two reset-synchronizer flops, listed in `signoff/pending`; flat, both netlists: met, +0.222 ns (slow) and +0.002 ns (fast) at those flops | not timed (functional exceptions) |
+| Top setup, slow corner, routed and extracted | slack not negative | +0.274 ns (`done_seen[0]` to the counter bank) | +0.274 ns (`done_seen[0]` to the counter bank) |
+| Top hold, fast corner, routed and extracted | slack not negative | +0.050 ns (between two collector lanes, on `SCD`) | +0.050 ns (between two collector lanes, on `SCD`) |
+| `scan_en` in the shift mode, both edges | slack not negative | setup +21.8 ns (top) and +19.7 ns (engines), slow; hold +0.26 ns (top, `u_spine_return.q[3]`) and +0.61 ns, fast | setup +21.8 ns (top) and +19.7 ns (engines), slow; hold +0.26 ns (top, `u_spine_return.q[3]`) and +0.61 ns, fast |
+| Flat timing across the hierarchy, both netlists and SPEF, both modes (`make flat-timing`) | slack not negative | met at every corner and mode: setup +0.183 ns (func, slow), hold +0.050 ns (func and shift, fast) | met at every corner and mode: setup +0.185 ns (func, slow), hold +0.050 ns (func, fast) and +0.002 ns (shift, fast, `rst_n` to an engine's reset synchronizer) |
+| Resets in the shift mode: recovery and removal at every flop, 20 ns budget at the top, half the period at the engine pin | slack not negative | met at every flop and corner: top +0.087 ns (fast, its own reset synchronizer); engine alone +0.459 ns (slow) and +0.123 ns (fast) at its reset synchronizer; flat, both netlists, +0.823 ns (slow) and +0.261 ns (fast) there | top: met at every corner (whole sign-off run); engine alone: removal misses by 0.144 ns (slow) at its two reset-synchronizer flops, listed in `signoff/pending`; flat, both netlists: met, +0.222 ns (slow) and +0.002 ns (fast) at those flops |
 | Engine outline (goal) | die at most 1,904,000 um2, rectangle up to 1.5:1 | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged | 1,853,112 um2: die 1,425.12 x 1,300.32 um (1.10), unchanged |
 | Top outline (goal) | die at most 8,952,000 um2, near-square | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged | 8,733,121 um2: die 2,909.76 x 3,001.32 um (1.03), unchanged |
-| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | 53.0%, before the spares, as release 1.2 | 53.0%, before the spares; 64.6% with them over the core less macros and keep-outs |
-| Top utilization on the scan-swapped netlist | none set | 30.0%, before the spares | 29.9%, before the spares |
-| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 97.5 um, mean 46.3 um | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 98.0 um, mean 46.2 um |
-| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each); the south band's chain 349 flops (337 in 1.2); 46 spare flops in each engine, 130 at the top; 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); 46 spare flops in each engine, 130 at the top |
-| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.07 mV, `VSS`) |
+| Engine utilization on the scan-swapped netlist (`make utilization`) | 53% plus or minus 1 | 53.0%, before the spares, as release 1.3 | 53.0%, before the spares, as release 1.2 |
+| Top utilization on the scan-swapped netlist | none set | 30.0%, before the spares | 30.0%, before the spares |
+| Spare groups: every placed logic cell within 110 um (`make spare-report-engine spare-report-top`) | 110 um, Manhattan | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 97.5 um, mean 46.3 um | engine 83 groups, worst 99.0 um, mean 51.9 um; top 115 groups, worst 97.5 um, mean 46.3 um |
+| Scan chains, spare flops included | at most 1,250 flops a chain | longest 1,250 (engine chains 0 and 1, 12 spare flops each), as release 1.3; 25,126 flops flushed through 22 chains (`make scan-shift`) | longest 1,250 (engine chains 0 and 1, 12 spare flops each); the south band's chain 349 flops (337 in 1.2); 46 spare flops in each engine, 130 at the top; 25,126 flops flushed through 22 chains (`make scan-shift`) |
+| Static IR drop | 1.5% per rail and level | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) | engine 0.09% (1.03 mV, `VSS`), top 0.17% (2.08 mV, `VSS`) |
 | DRC and LVS | clean | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) | engine clean (3 of 3, 11 of 11), top clean with the engines as black boxes (3 of 3, 10 of 10) |
 | Antennas, the kit's deck made stricter (`make antenna-strict`) | no marker (the kit's Ant.b ratio of 200) | no marker in either GDS | no marker in either GDS |
 | Global-route overflow | 0 | engine 0, top 0 | engine 0, top 0 |
 | Detailed-route markers | 0 | engine 0, top 0 | engine 0, top 0 |
-| Clock-pin slew | at most 150 ps | engine 53.6 ps, top 71.4 ps | engine 53.6 ps, top 72.0 ps |
+| Clock-pin slew | at most 150 ps | engine 54.9 ps, top 71.4 ps | engine 53.6 ps, top 71.4 ps |
 | TopMetal2 spacing (TM2.bR, `make tm2-spacing`) | 5 um beside lines over 5 um wide | no run over 50 um closer | no run over 50 um closer |
 | Withdrawn SRAM shape in any netlist (`make check-withdrawn-all`) | none | none in 16 netlists of both levels | none in 16 netlists of both levels |
-| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, top 172.2 mW (+0.2% on release 1.2, the engines included), estimates for the other corners | engine 39.68 mW (+0.7%), top 171.9 mW (+2.0%, the engines included), estimates for the other corners |
+| Power, typical corner, workload | recorded against release 1.1 | engine 39.68 mW, top 172.2 mW (the engines included), as release 1.3; estimates for the other corners | engine 39.68 mW, top 172.2 mW (+0.2% on release 1.2, the engines included), estimates for the other corners |
 | Hand-off views (`make handoff`) | every view written and read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back | 24 files (GDS, LEF, netlist, database, Liberty and SPEF a corner, SDC a mode, of both levels), every one read back |
-| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift; top SIGNOFF FAIL (29 checks passed), failing only on `levels`, which reads the engine's verdict; both rows stand in `signoff/pending`, so a run now ends SIGNOFF OPEN | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes, `make signoff` ends `signoff: PASS` |
-
+| Sign-off | SIGNOFF PASS at both levels | engine SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); with `--release`, engine SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks); every own check passes | engine SIGNOFF FAIL (28 checks passed), failing only on `slack` at removal in shift; top SIGNOFF FAIL (29 checks passed), failing only on `levels`, which reads the engine's verdict; both rows stood in `signoff/pending` |
 
 The spare groups of release 1.2 are recorded in `runs/spare_cells.rst`.
 The trial change of each level through the ECO path (`eco/`, `make
 eco-trial-engine`, `make eco-trial-top`, `runs/eco_trial.rst`) runs at
-commit 6ae7046 on release 1.2's final databases. Release 1.3's layout needs
+commit 6ae7046 on release 1.2's final databases. Release 1.4's layout needs
 no ECO of that kind, and the trial's top patch edits `reg_port.sv` as it
-stood before this release. Power at corners other than the typical one,
+stood before release 1.3. Power at corners other than the typical one,
 and glitch power, are not measured (estimates, see the integration notes).
+
+## Release 1.4
+
+Release 1.4 passes sign-off at both levels: SIGNOFF PASS in both recorded
+whole runs and in both `--release` runs, with every own check passing. The
+runs were made in a reused build folder and partly by hand (see below).
+It is release 1.3 with one change of the engine's flow and one correction
+of the specification, and no change of RTL, function, ports, cycle counts,
+clocks, modes, memories, outlines or pins (`runs/release_1.4.rst`):
+- The engine's repair round after the route (`12_eco`) reads
+  `constraints/pitta_engine/eco.sdc`, the flow's constraints with the
+  release of `rst_n` timed for removal from a minimum input delay of 0 ns,
+  as the `shift` mode times it. Hold repair put one delay cell ahead of the
+  two flops of the engine's reset synchronizer, which release 1.3 left
+  0.144 ns short of removal in `shift`. They now meet it by +0.459 ns at
+  slow and +0.123 ns at fast. The flow SDC did not change, so no earlier
+  stage ran again.
+- The specification's Engine ports table gives the cycle in which the
+  engine samples `dec_ready`: the cycle before the last write of the fourth
+  demapper pass, and every cycle after it while `dec_ready` is low.
+
+The top came out with release 1.3's cells, area and slack. `signoff run
+--release` passed at both levels after the recorded runs (engine 30
+checks, top 31 checks).
+
+Open and listed:
+- The run did not start from a fresh clone or an empty build folder. The
+  engine's stages up to fill are those of release 1.3's run, whose inputs
+  are the same by content, and the two whole sign-off runs were made again
+  by hand after the first engine run failed on a stale pending row.
+- The repair round sets only the minimum input delay of `rst_n`, so it does
+  not time the release's maximum. The final report and sign-off time it
+  (recovery +3.33 ns in `func` and +20.3 ns in `shift`, slow).
+- The sign-off's `bench` check runs only the locked bench, so the rules
+  bench has a verdict only from `make rules-bench` (see release 1.3).
 
 ## Release 1.3
 
@@ -109,22 +143,13 @@ mutants check runs its seven runs with no mutant on and coverage counts
 them, and `make own-checks-rtl` (in CI and in `make signoff`) gives it a
 verdict of its own.
 
-Release 1.3 is not signed off. The engine's recorded run failed only on
-removal in `shift` at two flops, and the top's only on `levels`, which
-reads the engine's verdict. Every other check of both runs passed, and
-both rows stand in `signoff/pending`.
-
-Open and listed:
-- The engine's own sign-off run misses removal in `shift` at the two flops
-  of its reset synchronizer, by 0.144 ns at slow, because the engine's flow
-  SDC still carries the functional hold exception on `rst_n` and nothing
-  pads them. The row stands in `signoff/pending`. The assembled block meets
-  it in flat timing, by +0.002 ns at fast. The top's flow SDC already times
-  that minimum, and the engine's gets it with the next engine layout.
-- The sign-off's `bench` check does not run the rules bench (see above).
-- The run was not made from a fresh clone, and the top's first build
-  stopped in detailed placement (a resized spare flop), so its steps after
-  the engine were run by hand (`runs/release_1.3.rst`).
+Release 1.3 was not signed off. The engine's recorded run failed only on
+removal in `shift` at the two flops of its reset synchronizer, by 0.144 ns
+at slow, because the engine's flow never padded them, and the top's only on
+`levels`, which reads the engine's verdict. Its run was not made from a
+fresh clone, and the top's first build stopped in detailed placement (a
+resized spare flop), so its steps after the engine were run by hand
+(`runs/release_1.3.rst`).
 
 ## Release 1.2
 
