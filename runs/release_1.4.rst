@@ -217,9 +217,9 @@ run.
    * - hand-off views
      - PASS: 24 views, each read back
 
-CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed on b1463aa:
-``ci: 13 passed, 0 failed``. The commits after it change the repair round's
-SDC and the documents and records, which CI does not run.
+CI (``.ci/run`` in a fresh clone, empty ``HOME``) passed on b1463aa and on
+f3d49a5, the commit of these records, in 1,760 s: ``ci: 13 passed, 0
+failed``.
 
 Not run
 -------
