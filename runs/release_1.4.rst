@@ -226,5 +226,6 @@ Not run
 
 No fresh clone into an empty build folder was made for this release, so
 the engine's stages up to ``11_fill`` are those of release 1.3's run at
-8cd25b7, with the same inputs by content. The pictures in ``runs/`` are
-still drawn from release 1.2's GDS, and ``make ir-edge-fed`` was not run.
+8cd25b7, with the same inputs by content. ``make ir-edge-fed`` was not run.
+``make pictures`` redrew the routed pictures in ``runs/`` from this run's
+GDS.

@@ -15,7 +15,7 @@ The specification, the interface, the integration notes and the design
 review are in `doc/`, the run records in `runs/`. A picture of the routed
 engine is in `runs/engine_routed.png`, and one with its spare-cell groups
 marked in `runs/engine_spares.png`. The pictures are drawn by `make
-pictures` from the release 1.2 run's GDS.
+pictures` from the release 1.4 run's GDS.
 
 ## Targets
 
